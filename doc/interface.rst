@@ -435,9 +435,11 @@ scan_in           in    8       scan chain inputs
 scan_out          out   8       scan chain outputs
 ================  ====  ======  ============================================
 
-Every ``rd_*`` and ``rsl_*`` output is zero while its valid is low, so the top
-merges the four banks by OR. ``rsl_tag_err`` doubles as the uncorrectable
-tag count pulse.
+Every ``rd_*``, ``rsl_*`` and ``err_*`` output is zero while its valid is
+low, from the third clock edge of a reset on, so the top merges the four
+banks by OR. ``rsl_tag_err`` doubles as the uncorrectable tag count pulse.
+``err_data_ce`` and ``err_data_ue`` pulse once for a beat, however many of
+its words had errors.
 
 7.1 Operations
 --------------
@@ -459,8 +461,13 @@ that finds its line present overwrites it.
 Any nonzero tag syndrome in the set cancels the lookup. With only single
 errors, the bank corrects the tag row, returns ``rsl_replay`` and no data,
 and the top issues the request again. With a double error, the bank
-invalidates the way with the double error, and the request goes on as if the
-way had been invalid (a read answers with ``rd_err`` and no lookup).
+invalidates the way with the double error. A read then returns
+``rsl_tag_err`` with ``rsl_hit`` and ``rsl_replay`` low, and two beats with
+``rd_err``, so the top must not take it as a miss. A write or fill returns
+``rsl_tag_err`` with ``rsl_replay``, and its replay finds the set clean.
+With a single and a double error in one set, the same tag write corrects the
+single errors and invalidates the failing way, and the request is answered
+as for a double error.
 
 7.2 Issue rules the top keeps
 -----------------------------
@@ -473,7 +480,7 @@ way had been invalid (a read answers with ``rd_err`` and no lookup).
   the bank. A request is issued only while ``standby`` is low and the bank
   has been AWAKE for WAKE_DELAY cycles.
 - A tag correction is written at edge 5 of the request that met the error.
-  A read issued two cycles after it meets the write and returns
+  A request issued two cycles after it meets the write and returns
   ``rsl_replay`` too.
 
 7.3 Macro use
