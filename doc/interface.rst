@@ -42,7 +42,7 @@ The following constants are fixed in the RTL.
 ================  =======  ==========================================
 Name              Value    Meaning
 ================  =======  ==========================================
-MSHR_ENTRIES      32       miss-status registers, 24 to 32 allowed
+MSHR_ENTRIES      24       miss-status registers, 24 to 32 allowed
 DAB_ENTRIES       32       delayed-access buffer entries
 REQ_CREDITS       4        mesh request credits after reset
 DOUT_CREDITS      4        mesh data-out credits (beats) after reset
@@ -271,14 +271,16 @@ Address       Name            Type  Reset        Contents
 0x0A          HIT_COUNT       RC    0            [31:0] read and write-back hits
 0x0B          MISS_COUNT      RC    0            [31:0] read and write-back misses
 0x0C          STANDBY_COUNT   RC    0            [31:0] cycles with any bank in STANDBY
-0x0F          ID              RO    0x4C320000   [31:8] 0x4C3200, [7:0] MSHR_ENTRIES
+0x0F          ID              RO    0x4C320018   [31:8] 0x4C3200, [7:0] MSHR_ENTRIES
 ============  ==============  ====  ===========  ==============================
 
 MODE values are 0 off, 1 idle-time and 2 standby. A write of 3 is taken as 0.
 A write of 0 to WAKE_DELAY is taken as 1. Bank states are 0 AWAKE, 1 STANDBY
 and 2 WAKING. A corrected tag error counts once, although the access that
 met it is replayed. A hit or miss counts when its bank reports it, so a
-replayed access counts once, at the lookup that is not replayed.
+replayed access counts once, at the lookup that is not replayed. A read that
+misses while every MSHR is busy is parked and counts once, at its later
+lookup.
 
 4 Sleep controller
 ==================
@@ -307,7 +309,10 @@ Every wake condition is a level and wins over the sleep condition. Every wake
 restarts the quiet count and the awake window. A bank enters STANDBY only in
 a cycle in which its pipeline is empty and no request, replay or fill for it
 is at the arbiter. A write to MODE wakes every bank and clears the quiet
-count, the awake windows and the miss ages before the new mode applies.
+count, the awake windows and the miss ages before the new mode applies. A
+new MISS_LATENCY or WAKE_DELAY applies to misses allocated after the write.
+In mode 2 every parked request for a bank wakes it, also one that still
+waits for a fill.
 
 5 Resets
 ========
@@ -472,9 +477,8 @@ as for a double error.
 7.2 Issue rules the top keeps
 -----------------------------
 
-- A read can follow any request to the same bank two cycles later. A write or
-  fill is followed by the next request to its bank no sooner than four cycles
-  later.
+- A read is followed by the next request to its bank no sooner than two
+  cycles later, a write or fill no sooner than four.
 - Two requests to one set are at least four cycles apart.
 - ``standby`` rises only while ``idle`` is high and no request is issued to
   the bank. A request is issued only while ``standby`` is low and the bank

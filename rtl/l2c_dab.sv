@@ -1,0 +1,360 @@
+// ===========================================================================
+// l2c_dab.sv  Delayed-access buffer entries, order and replay pick
+// ===========================================================================
+
+module l2c_dab
+  import l2c_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Allocation for the request at the head
+  input  logic [15:0]                head_key,
+  output logic                       head_key_match,
+  output logic                       alloc_ok,
+  output logic [4:0]                 alloc_entry,
+  output logic [5:0]                 free_after,
+  input  logic                       alloc_valid,
+  input  logic                       alloc_op,
+  input  logic [LINE_ADDR_BITS-1:0]  alloc_addr,
+  input  logic [CORE_ID_BITS-1:0]    alloc_id,
+  input  logic                       alloc_complete,
+  input  logic                       alloc_parked,
+  input  logic                       alloc_wait,
+  input  logic [4:0]                 alloc_mshr,
+
+  // Second beat of a write-back
+  input  logic [4:0]                 writeback_entry,
+  output logic                       writeback_has_pred,
+  input  logic                       complete_valid,
+  input  logic                       complete_parked,
+  input  logic                       complete_wait,
+  input  logic [4:0]                 complete_mshr,
+
+  // Write-back data
+  input  logic                       data_write_valid,
+  input  logic [5:0]                 data_write_row,
+  input  logic [BEAT_BITS-1:0]       data_write,
+  input  logic                       data_read_valid,
+  input  logic [5:0]                 data_read_row,
+  output logic [BEAT_BITS-1:0]       data_read,
+
+  // Replay candidate
+  output logic                       cand_valid,
+  output logic [4:0]                 cand_entry,
+  output logic                       cand_op,
+  output logic [15:0]                cand_key,
+  output logic [LINE_ADDR_BITS-1:0]  cand_addr,
+  output logic [CORE_ID_BITS-1:0]    cand_id,
+  input  logic                       replay_issue,
+
+  // Results
+  input  logic                       result_free,
+  input  logic                       result_park,
+  input  logic                       result_wait_any,
+  input  logic [4:0]                 result_entry,
+
+  // Miss-status events
+  input  logic                       mshr_alloc_valid,
+  input  logic [15:0]                mshr_alloc_key,
+  input  logic [4:0]                 mshr_alloc_index,
+  input  logic                       mshr_free_valid,
+  input  logic [4:0]                 mshr_free_index,
+  input  logic                       mshr_any_free,
+
+  // Sleep
+  input  logic [BANKS-1:0]           bank_awake,
+  output logic [BANKS-1:0]           parked_for_bank,
+  output logic [5:0]                 count
+);
+
+  localparam int N = DAB_ENTRIES;
+
+  logic [N-1:0] valid;
+  logic [N-1:0] complete;
+  logic [N-1:0] parked;
+  logic [N-1:0] op;
+  logic [N-1:0] wait_mshr;
+  logic [N-1:0] wait_any;
+  logic [N-1:0] has_pred;
+  logic [N-1:0] is_tail;
+  logic [15:0]  key       [N];
+  logic [4:0]   mshr      [N];
+  logic [4:0]   pred      [N];
+
+  logic [N-1:0] head_eq;
+  logic [N-1:0] release_eq;
+  logic [N-1:0] pred_eq;
+  logic [N-1:0] tail_match;
+  logic [N-1:0] alloc_onehot;
+  logic [N-1:0] result_onehot;
+  logic [N-1:0] cand_onehot;
+  logic [N-1:0] eligible;
+  logic         new_has_pred;
+  logic [4:0]   new_pred;
+  logic         new_release;
+  logic         new_rule_wait;
+  logic         complete_release;
+
+  logic         pick_valid;
+  logic [4:0]   pick;
+  logic [4:0]   pointer;
+  logic         next_alloc_ok;
+  logic [4:0]   next_alloc_entry;
+
+  logic [45:0]  header0_write;
+  logic [45:0]  header1_write;
+  logic [45:0]  header0_read;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [45:0]  header1_read;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Comparators
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      head_eq[i]    = valid[i] & (key[i] == head_key);
+      release_eq[i] = valid[i] & wait_mshr[i] & (mshr[i] == mshr_free_index);
+      pred_eq[i]    = valid[i] & has_pred[i] & (pred[i] == result_entry);
+    end
+  end
+
+  assign head_key_match = |head_eq;
+  assign writeback_has_pred = has_pred[writeback_entry];
+
+  assign alloc_onehot  = alloc_valid ? (N'(1) << alloc_entry) : '0;
+  assign result_onehot = (result_free | result_park) ? (N'(1) << result_entry) : '0;
+  assign cand_onehot   = cand_valid ? (N'(1) << cand_entry) : '0;
+
+  // Chain link for a new entry
+  // The tail of a freed entry's chain is that entry alone, so a tail freed in
+  // this cycle gives the new entry no predecessor.
+  assign tail_match   = head_eq & is_tail & ~(result_free ? result_onehot : '0);
+  assign new_has_pred = |tail_match;
+
+  always_comb begin
+    new_pred = '0;
+    for (int i = 0; i < N; i++) begin
+      if (tail_match[i]) begin
+        new_pred = 5'(i);
+      end
+    end
+  end
+
+  // Waits of a new or completed entry
+  assign new_release      = mshr_free_valid & (alloc_mshr == mshr_free_index);
+  assign new_rule_wait    = mshr_alloc_valid & (head_key == mshr_alloc_key);
+  assign complete_release = mshr_free_valid & (complete_mshr == mshr_free_index);
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~(result_free ? result_onehot : '0)) | alloc_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_onehot[i]) begin
+        key[i]       <= head_key;
+        op[i]        <= alloc_op;
+        complete[i]  <= alloc_complete;
+        parked[i]    <= alloc_parked;
+        wait_any[i]  <= 1'b0;
+        has_pred[i]  <= new_has_pred;
+        pred[i]      <= new_pred;
+        is_tail[i]   <= 1'b1;
+        if (new_rule_wait) begin
+          wait_mshr[i] <= 1'b1;
+          mshr[i]      <= mshr_alloc_index;
+        end else begin
+          wait_mshr[i] <= alloc_wait & ~new_release;
+          mshr[i]      <= alloc_mshr;
+        end
+      end else begin
+        // Chain
+        if (tail_match[i] && alloc_valid) begin
+          is_tail[i] <= 1'b0;
+        end
+        if (pred_eq[i] && result_free) begin
+          has_pred[i] <= 1'b0;
+        end
+
+        // Miss-status waits
+        // An allocating read is the head of its key's chain, so only its
+        // direct successor needs the new wait; the rest follow it in order.
+        if (pred_eq[i] && mshr_alloc_valid) begin
+          wait_mshr[i] <= 1'b1;
+          mshr[i]      <= mshr_alloc_index;
+        end else if (complete_valid && complete_parked && complete_wait &&
+                     !complete_release && writeback_entry == 5'(i)) begin
+          wait_mshr[i] <= 1'b1;
+          mshr[i]      <= complete_mshr;
+        end else if (release_eq[i] && mshr_free_valid) begin
+          wait_mshr[i] <= 1'b0;
+        end
+
+        // Life cycle
+        if (complete_valid && writeback_entry == 5'(i)) begin
+          complete[i] <= 1'b1;
+          parked[i]   <= complete_parked;
+        end
+        if (replay_issue && cand_onehot[i]) begin
+          parked[i]   <= 1'b0;
+          wait_any[i] <= 1'b0;
+        end
+        if (result_park && result_onehot[i]) begin
+          parked[i]   <= 1'b1;
+          wait_any[i] <= result_wait_any;
+        end
+      end
+    end
+  end
+
+  // Replay pick, round robin
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      eligible[i] = valid[i] & complete[i] & parked[i] & ~wait_mshr[i] & ~has_pred[i]
+                  & (~wait_any[i] | mshr_any_free) & bank_awake[key[i][3:2]]
+                  & ~cand_onehot[i];
+    end
+  end
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (eligible[i]) begin
+        pick_valid = 1'b1;
+        pick       = 5'(i);
+      end
+    end
+    for (int i = N - 1; i >= 0; i--) begin
+      if (eligible[i] && 5'(i) >= pointer) begin
+        pick = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      cand_entry <= '0;
+      pointer    <= '0;
+    end else begin
+      cand_valid <= pick_valid;
+      if (pick_valid) begin
+        cand_entry <= pick;
+        pointer    <= pick + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      cand_op  <= op[pick];
+      cand_key <= key[pick];
+    end
+  end
+
+  // Headers
+  // The second macro holds the op and spare bits. The candidate's op comes
+  // from flip-flops, which keeps the macro's read delay off the issue path.
+  assign header0_write = {alloc_id, alloc_addr};
+  assign header1_write = {45'd0, alloc_op};
+
+  l2c_sram_dab_header u_header0 (
+    .clk           (clk),
+    .read_enable   (pick_valid),
+    .read_address  (pick),
+    .read_data     (header0_read),
+    .write_enable  (alloc_valid),
+    .write_address (alloc_entry),
+    .write_data    (header0_write)
+  );
+
+  l2c_sram_dab_header u_header1 (
+    .clk           (clk),
+    .read_enable   (pick_valid),
+    .read_address  (pick),
+    .read_data     (header1_read),
+    .write_enable  (alloc_valid),
+    .write_address (alloc_entry),
+    .write_data    (header1_write)
+  );
+
+  assign cand_addr = header0_read[LINE_ADDR_BITS-1:0];
+  assign cand_id   = header0_read[45:40];
+
+  // Write-back data
+  for (genvar m = 0; m < 4; m++) begin : g_data
+    l2c_sram_dab_data u_data (
+      .clk           (clk),
+      .read_enable   (data_read_valid),
+      .read_address  (data_read_row),
+      .read_data     (data_read[m*64 +: 64]),
+      .write_enable  (data_write_valid),
+      .write_address (data_write_row),
+      .write_data    (data_write[m*64 +: 64])
+    );
+  end
+
+  // Next free entry
+  // Entries freed in this cycle are left out until the next one, and the
+  // admission count in free_after is kept to the same view.
+  logic [N-1:0] free_all;
+  logic [N-1:0] free_but_current;
+  logic         first_ok;
+  logic [4:0]   first_entry;
+  logic         second_ok;
+  logic [4:0]   second_entry;
+
+  assign free_all         = ~valid;
+  assign free_but_current = ~valid & ~(N'(1) << alloc_entry);
+
+  always_comb begin
+    first_ok     = 1'b0;
+    first_entry  = '0;
+    second_ok    = 1'b0;
+    second_entry = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (free_all[i]) begin
+        first_ok    = 1'b1;
+        first_entry = 5'(i);
+      end
+      if (free_but_current[i]) begin
+        second_ok    = 1'b1;
+        second_entry = 5'(i);
+      end
+    end
+  end
+
+  assign next_alloc_ok    = alloc_valid ? second_ok : first_ok;
+  assign next_alloc_entry = alloc_valid ? second_entry : first_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ok    <= 1'b0;
+      alloc_entry <= '0;
+      count       <= '0;
+    end else begin
+      alloc_ok    <= next_alloc_ok;
+      alloc_entry <= next_alloc_entry;
+      count       <= count + {5'd0, alloc_valid} - {5'd0, result_free};
+    end
+  end
+
+  assign free_after = 6'd32 - count - {5'd0, alloc_valid};
+
+  // Parked work for each bank
+  always_comb begin
+    parked_for_bank = '0;
+    for (int i = 0; i < N; i++) begin
+      if (valid[i] && complete[i] && parked[i]) begin
+        parked_for_bank[key[i][3:2]] = 1'b1;
+      end
+    end
+  end
+
+endmodule

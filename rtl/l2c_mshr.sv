@@ -1,0 +1,285 @@
+// ===========================================================================
+// l2c_mshr.sv  Miss-status registers, mesh reads and fill tracking
+// ===========================================================================
+
+module l2c_mshr
+  import l2c_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Line match for the request at the head
+  input  logic [15:0]                head_key,
+  output logic                       head_match,
+  output logic [4:0]                 head_match_index,
+
+  // Allocation
+  output logic                       alloc_ok,
+  output logic [4:0]                 alloc_index,
+  output logic                       any_free,
+  input  logic                       alloc_valid,
+  input  logic [LINE_ADDR_BITS-1:0]  alloc_addr,
+  input  logic [CORE_ID_BITS-1:0]    alloc_id,
+
+  // Fill issue and result
+  input  logic                       fill_issue_valid,
+  input  logic [4:0]                 fill_issue_index,
+  input  logic                       fill_replay_valid,
+  input  logic                       free_valid,
+  input  logic [4:0]                 result_index,
+
+  // Mesh data in and responses
+  input  logic                       din_valid,
+  input  logic [4:0]                 din_index,
+  input  logic                       din_beat,
+  input  logic                       read_error_valid,
+  input  logic [4:0]                 read_error_index,
+
+  // Mesh read request
+  input  logic                       send_enable,
+  output logic                       send_pending,
+  output logic                       send_valid,
+  output logic [4:0]                 send_index,
+  output logic [LINE_ADDR_BITS-1:0]  send_addr,
+
+  // Fill candidate
+  input  logic [BANKS-1:0]           bank_awake,
+  output logic                       fill_cand_valid,
+  output logic [4:0]                 fill_cand_index,
+  output logic                       fill_cand_error,
+  output logic                       fill_cand_answer,
+  output logic [LINE_ADDR_BITS-1:0]  fill_cand_addr,
+  output logic [CORE_ID_BITS-1:0]    fill_cand_id,
+
+  // Sleep and status
+  input  logic                       clear_ages,
+  input  logic [15:0]                age_threshold,
+  output logic                       aged,
+  output logic                       miss_waiting,
+  output logic                       fill_waiting,
+  output logic [BANKS-1:0]           fill_for_bank,
+  output logic [5:0]                 count
+);
+
+  localparam int N = ENTRIES;
+
+  logic [N-1:0]              valid;
+  logic [N-1:0]              need_read;
+  logic [N-1:0]              beat0_in;
+  logic [N-1:0]              beat1_in;
+  logic [N-1:0]              error;
+  logic [N-1:0]              fill_issued;
+  logic [N-1:0]              answered;
+  logic [LINE_ADDR_BITS-1:0] addr  [N];
+  logic [CORE_ID_BITS-1:0]   id    [N];
+  logic [15:0]               age   [N];
+
+  logic [N-1:0]              head_eq;
+  logic [N-1:0]              waiting;
+  logic [N-1:0]              alloc_onehot;
+  logic [N-1:0]              free_onehot;
+  logic [N-1:0]              fill_cand_onehot;
+  logic [N-1:0]              ready;
+  logic [N-1:0]              aged_vector;
+
+  logic                      pick_valid;
+  logic [4:0]                pick;
+
+  // Head match
+  always_comb begin
+    head_match_index = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      head_eq[i] = valid[i] & (addr[i][15:0] == head_key);
+      if (head_eq[i]) begin
+        head_match_index = 5'(i);
+      end
+    end
+  end
+
+  assign head_match = |head_eq;
+
+  assign alloc_onehot     = alloc_valid ? (N'(1) << alloc_index) : '0;
+  assign free_onehot      = free_valid ? (N'(1) << result_index) : '0;
+  assign fill_cand_onehot = fill_cand_valid ? (N'(1) << fill_cand_index) : '0;
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~free_onehot) | alloc_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_onehot[i]) begin
+        addr[i]        <= alloc_addr;
+        id[i]          <= alloc_id;
+        need_read[i]   <= 1'b1;
+        beat0_in[i]    <= 1'b0;
+        beat1_in[i]    <= 1'b0;
+        error[i]       <= 1'b0;
+        fill_issued[i] <= 1'b0;
+        answered[i]    <= 1'b0;
+      end else begin
+        if (send_valid && send_index == 5'(i)) begin
+          need_read[i] <= 1'b0;
+        end
+        if (din_valid && din_index == 5'(i)) begin
+          if (din_beat) begin
+            beat1_in[i] <= 1'b1;
+          end else begin
+            beat0_in[i] <= 1'b1;
+          end
+        end
+        if (read_error_valid && read_error_index == 5'(i)) begin
+          error[i] <= 1'b1;
+        end
+        if (fill_issue_valid && fill_issue_index == 5'(i)) begin
+          fill_issued[i] <= 1'b1;
+          answered[i]    <= 1'b1;
+        end
+        if (fill_replay_valid && result_index == 5'(i)) begin
+          fill_issued[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Miss ages
+  // Each age counts down from the limit taken at allocation, so a new limit
+  // applies to misses allocated after it and to all after a mode write.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      waiting[i]     = valid[i] & ~error[i] & ~(beat0_in[i] & beat1_in[i]);
+      aged_vector[i] = waiting[i] & (age[i] == 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_onehot[i] || clear_ages) begin
+        age[i] <= age_threshold;
+      end else if (waiting[i] && age[i] != 16'd0) begin
+        age[i] <= age[i] - 16'd1;
+      end
+    end
+  end
+
+  assign aged         = |aged_vector;
+  assign miss_waiting = |waiting;
+
+  always_comb begin
+    fill_waiting  = 1'b0;
+    fill_for_bank = '0;
+    for (int i = 0; i < N; i++) begin
+      if (valid[i] && !error[i] && (beat0_in[i] || beat1_in[i])) begin
+        fill_waiting = 1'b1;
+        fill_for_bank[addr[i][3:2]] = 1'b1;
+      end
+    end
+  end
+
+  // Mesh read pick
+  always_comb begin
+    send_index = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (valid[i] && need_read[i]) begin
+        send_index = 5'(i);
+      end
+    end
+  end
+
+  assign send_pending = |(valid & need_read);
+  assign send_valid   = send_pending & send_enable;
+
+  // Fill candidate pick
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      ready[i] = valid[i] & ~fill_issued[i] & ~fill_cand_onehot[i]
+               & (error[i] | (beat0_in[i] & beat1_in[i] & bank_awake[addr[i][3:2]]));
+      if (ready[i]) begin
+        pick_valid = 1'b1;
+        pick       = 5'(i);
+      end
+    end
+  end
+
+  // One address read port
+  // A mesh read takes the port first, and the fill candidate then waits a
+  // cycle, because sends are rare and the port is a wide multiplexer.
+  logic [4:0]                read_index;
+  logic [LINE_ADDR_BITS-1:0] read_addr;
+  logic                      cand_load;
+
+  assign read_index = send_valid ? send_index : pick;
+  assign read_addr  = addr[read_index];
+  assign send_addr  = read_addr;
+  assign cand_load  = pick_valid & ~send_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_cand_valid <= 1'b0;
+    end else begin
+      fill_cand_valid <= cand_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_load) begin
+      fill_cand_index  <= pick;
+      fill_cand_error  <= error[pick];
+      fill_cand_answer <= ~answered[pick];
+      fill_cand_addr   <= read_addr;
+      fill_cand_id     <= id[pick];
+    end
+  end
+
+  // Next free entry
+  logic [N-1:0] free_all;
+  logic [N-1:0] free_but_current;
+  logic         first_ok;
+  logic [4:0]   first_index;
+  logic         second_ok;
+  logic [4:0]   second_index;
+
+  assign free_all         = ~valid;
+  assign free_but_current = ~valid & ~(N'(1) << alloc_index);
+
+  always_comb begin
+    first_ok     = 1'b0;
+    first_index  = '0;
+    second_ok    = 1'b0;
+    second_index = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (free_all[i]) begin
+        first_ok    = 1'b1;
+        first_index = 5'(i);
+      end
+      if (free_but_current[i]) begin
+        second_ok    = 1'b1;
+        second_index = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ok    <= 1'b0;
+      alloc_index <= '0;
+      count       <= '0;
+    end else begin
+      alloc_ok    <= alloc_valid ? second_ok : first_ok;
+      alloc_index <= alloc_valid ? second_index : first_index;
+      count       <= count + {5'd0, alloc_valid} - {5'd0, free_valid};
+    end
+  end
+
+  assign any_free = alloc_ok;
+
+endmodule
