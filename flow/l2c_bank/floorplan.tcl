@@ -1,0 +1,5 @@
+# ===========================================================================
+# floorplan.tcl  Bank floorplan hook: scan flip-flops
+# ===========================================================================
+
+source $::env(FLOW_ROOT)/flow/scripts/scan_swap.tcl

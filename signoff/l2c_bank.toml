@@ -1,0 +1,82 @@
+# l2c_bank: the bank partition's sign-off configuration.
+
+include = "signoff/l2c_bank.limits.toml"
+design  = "designs/l2c_bank.json"
+
+[files]
+synth = "build/l2c_bank/synth/l2c_bank.v"
+def   = "build/l2c_bank/views/l2c_bank_final.def"
+gds   = "build/l2c_bank/results/asap7/l2c_bank/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2c_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2c_bank_shift.sdc"]
+
+# Port budgets, functional mode, as shares of the core clock period. The top
+# owns the share outside the bank; the derivation is in the bank's SDC.
+[[timing.port]]
+name       = ["req_*", "wbus_data*", "standby", "rst_n"]
+modes      = ["func"]
+input_pct  = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["rsl_*", "idle", "init_done"]
+modes      = ["func"]
+output_pct = [0, 50]
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["rd_*", "err_*"]
+modes      = ["func"]
+output_pct = [0, 40]
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# Clock, functional mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# Every port, scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# SRAMs, with the project's own models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement; the RTL holds scan_out low"
