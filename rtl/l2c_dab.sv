@@ -104,8 +104,8 @@ module l2c_dab
 
   logic [45:0]  header0_write;
   logic [45:0]  header1_write;
-  logic [45:0]  header0_read;
   // verilator lint_off UNUSEDSIGNAL
+  logic [45:0]  header0_read;
   logic [45:0]  header1_read;
   // verilator lint_on UNUSEDSIGNAL
 
@@ -259,10 +259,11 @@ module l2c_dab
   end
 
   // Headers
-  // The second macro holds the op and spare bits. The candidate's op comes
-  // from flip-flops, which keeps the macro's read delay off the issue path.
-  assign header0_write = {alloc_id, alloc_addr};
-  assign header1_write = {45'd0, alloc_op};
+  // The header is split over the two macros, id and low address in the
+  // first and high address in the second. The candidate's op comes from
+  // flip-flops, which keeps a macro read off the issue path.
+  assign header0_write = {20'd0, alloc_id, alloc_addr[19:0]};
+  assign header1_write = {26'd0, alloc_addr[39:20]};
 
   l2c_sram_dab_header u_header0 (
     .clk           (clk),
@@ -284,8 +285,8 @@ module l2c_dab
     .write_data    (header1_write)
   );
 
-  assign cand_addr = header0_read[LINE_ADDR_BITS-1:0];
-  assign cand_id   = header0_read[45:40];
+  assign cand_addr = {header1_read[19:0], header0_read[19:0]};
+  assign cand_id   = header0_read[25:20];
 
   // Write-back data
   for (genvar m = 0; m < 4; m++) begin : g_data
