@@ -1,0 +1,321 @@
+// ===========================================================================
+// l2c_reset_x_tb.sv  Known control outputs after reset, from X
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module l2c_reset_x_tb;
+
+  import l2c_pkg::*;
+
+  localparam int RESET_CYCLES   = 16;
+  localparam int KNOWN_AFTER    = 0;
+  localparam int IDLE_CYCLES    = 300;
+  localparam int TIMEOUT_CYCLES = 4000;
+  localparam int REPORT_LIMIT   = 10;
+  localparam int FILL_DELAY     = 12;
+  localparam int WB_RSP_DELAY   = 20;
+
+  // -------------------------------------------------------------------------
+  // Clocks and ports
+  // -------------------------------------------------------------------------
+  logic                      clk = 1'b0;
+  logic                      reg_clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic                      reg_rst_n = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+  wire  [SCAN_CHAINS-1:0]    scan_out;
+
+  logic                      core_req_valid = 1'b0;
+  wire                       core_req_ready;
+  logic                      core_req_op = 1'b0;
+  logic [LINE_ADDR_BITS-1:0] core_req_addr = '0;
+  logic [CORE_ID_BITS-1:0]   core_req_id = '0;
+  logic                      core_req_beat = 1'b0;
+  logic [BEAT_BITS-1:0]      core_wdata = '0;
+
+  wire                       core_rsp_valid;
+  wire  [CORE_ID_BITS-1:0]   core_rsp_id;
+  wire                       core_rsp_beat;
+  wire                       core_rsp_err;
+  wire  [BEAT_BITS-1:0]      core_rsp_data;
+
+  wire                       mesh_req_valid;
+  wire                       mesh_req_op;
+  wire  [LINE_ADDR_BITS-1:0] mesh_req_addr;
+  wire  [MESH_ID_BITS-1:0]   mesh_req_id;
+  logic                      mesh_req_credit = 1'b0;
+
+  wire                       mesh_dout_valid;
+  wire  [MESH_ID_BITS-1:0]   mesh_dout_id;
+  wire                       mesh_dout_beat;
+  wire                       mesh_dout_err;
+  wire  [BEAT_BITS-1:0]      mesh_dout_data;
+  logic                      mesh_dout_credit = 1'b0;
+
+  logic                      mesh_rsp_valid = 1'b0;
+  logic                      mesh_rsp_op = 1'b0;
+  logic [MESH_ID_BITS-1:0]   mesh_rsp_id = '0;
+  logic                      mesh_rsp_err = 1'b0;
+  wire                       mesh_rsp_credit;
+
+  logic                      mesh_din_valid = 1'b0;
+  logic [MESH_ID_BITS-1:0]   mesh_din_id = '0;
+  logic                      mesh_din_beat = 1'b0;
+  logic [BEAT_BITS-1:0]      mesh_din_data = '0;
+  wire                       mesh_din_credit;
+
+  logic                      act_issue = 1'b0;
+  logic                      act_exec = 1'b0;
+
+  logic                      reg_req = 1'b0;
+  logic                      reg_we = 1'b0;
+  logic [5:0]                reg_addr = '0;
+  logic [31:0]               reg_wdata = '0;
+  wire                       reg_ack;
+  wire  [31:0]               reg_rdata;
+
+  always #5 clk = ~clk;
+  always #17 reg_clk = ~reg_clk;
+
+  calvert_l2c dut (.*);
+
+  // -------------------------------------------------------------------------
+  // Unknown output checks
+  // -------------------------------------------------------------------------
+  int  cycle;
+  int  release_cycle = -1;
+  int  failures;
+  bit  checking;
+
+  task automatic flag(input string what);
+    failures++;
+    if (failures <= REPORT_LIMIT) begin
+      $display("FAIL cycle %0d (%0d after reset release): %s", cycle, cycle - release_cycle, what);
+    end
+  endtask
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Sampled between edges, where every output has settled
+  always @(negedge clk) begin
+    if (release_cycle >= 0 && cycle - release_cycle >= KNOWN_AFTER) begin
+      checking = 1'b1;
+    end
+    if (checking) begin
+      if ($isunknown(core_req_ready))  flag($sformatf("core_req_ready is %b", core_req_ready));
+      if ($isunknown(core_rsp_valid))  flag($sformatf("core_rsp_valid is %b", core_rsp_valid));
+      if ($isunknown(mesh_req_valid))  flag($sformatf("mesh_req_valid is %b", mesh_req_valid));
+      if ($isunknown(mesh_dout_valid)) flag($sformatf("mesh_dout_valid is %b", mesh_dout_valid));
+      if ($isunknown(mesh_rsp_credit)) flag($sformatf("mesh_rsp_credit is %b", mesh_rsp_credit));
+      if ($isunknown(mesh_din_credit)) flag($sformatf("mesh_din_credit is %b", mesh_din_credit));
+      if ($isunknown(reg_ack))         flag($sformatf("reg_ack is %b", reg_ack));
+      if ($isunknown(scan_out))        flag("scan_out is unknown");
+
+      // Data only while its valid is high
+      if (core_rsp_valid === 1'b1) begin
+        if ($isunknown({core_rsp_id, core_rsp_beat, core_rsp_err})) flag("core_rsp_id/beat/err unknown while valid");
+        if (core_rsp_err === 1'b0 && $isunknown(core_rsp_data))     flag("core_rsp_data unknown on a good beat");
+      end
+      if (mesh_req_valid === 1'b1 && $isunknown({mesh_req_op, mesh_req_addr, mesh_req_id})) begin
+        flag("mesh_req_op/addr/id unknown while valid");
+      end
+      if (mesh_dout_valid === 1'b1) begin
+        if ($isunknown({mesh_dout_id, mesh_dout_beat, mesh_dout_err})) flag("mesh_dout_id/beat/err unknown while valid");
+        if (mesh_dout_err === 1'b0 && $isunknown(mesh_dout_data))     flag("mesh_dout_data unknown on a good beat");
+      end
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata)) flag("reg_rdata unknown while reg_ack");
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Mesh stop
+  // -------------------------------------------------------------------------
+  int read_ids [$];
+  int read_due [$];
+  int wb_ids [$];
+  int wb_due [$];
+  int req_credits_owed;
+  int dout_credits_owed;
+  int rsp_credits = RSP_CREDITS;
+  int din_credits = DIN_CREDITS;
+  int fill_beat;
+  int mesh_reads;
+  int mesh_writebacks;
+  int dout_beats;
+
+  always @(posedge clk) begin
+    mesh_req_credit  <= 1'b0;
+    mesh_dout_credit <= 1'b0;
+    mesh_rsp_valid   <= 1'b0;
+    mesh_din_valid   <= 1'b0;
+
+    if (rst_n) begin
+      if (mesh_req_valid === 1'b1) begin
+        req_credits_owed++;
+        if (mesh_req_op === MESH_OP_READ) begin
+          mesh_reads++;
+          read_ids.push_back(mesh_req_id);
+          read_due.push_back(cycle + FILL_DELAY);
+        end else begin
+          mesh_writebacks++;
+          wb_ids.push_back(mesh_req_id);
+          wb_due.push_back(cycle + WB_RSP_DELAY);
+        end
+      end
+      if (mesh_dout_valid === 1'b1) begin
+        dout_credits_owed++;
+        dout_beats++;
+      end
+      if (mesh_rsp_credit === 1'b1) rsp_credits++;
+      if (mesh_din_credit === 1'b1) din_credits++;
+
+      // Credits back one a cycle
+      if (req_credits_owed > 0) begin
+        mesh_req_credit <= 1'b1;
+        req_credits_owed--;
+      end
+      if (dout_credits_owed > 0) begin
+        mesh_dout_credit <= 1'b1;
+        dout_credits_owed--;
+      end
+
+      // Fill beats, beat 0 then beat 1
+      if (read_ids.size() > 0 && read_due[0] <= cycle && din_credits > 0) begin
+        mesh_din_valid <= 1'b1;
+        mesh_din_id    <= read_ids[0];
+        mesh_din_beat  <= fill_beat[0];
+        mesh_din_data  <= {8{read_ids[0][7:0], fill_beat[7:0], 16'ha5c3}};
+        din_credits--;
+        if (fill_beat == 1) begin
+          void'(read_ids.pop_front());
+          void'(read_due.pop_front());
+          fill_beat = 0;
+        end else begin
+          fill_beat = 1;
+        end
+      end
+
+      // Write-back responses
+      if (wb_ids.size() > 0 && wb_due[0] <= cycle && rsp_credits > 0) begin
+        mesh_rsp_valid <= 1'b1;
+        mesh_rsp_op    <= MESH_OP_WRITEBACK;
+        mesh_rsp_id    <= wb_ids.pop_front();
+        mesh_rsp_err   <= 1'b0;
+        void'(wb_due.pop_front());
+        rsp_credits--;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Core and register port
+  // -------------------------------------------------------------------------
+  int response_beats;
+
+  always @(posedge clk) begin
+    if (core_rsp_valid === 1'b1) response_beats++;
+  end
+
+  task automatic core_transfer(input logic op, input logic [LINE_ADDR_BITS-1:0] addr,
+                               input int id, input logic beat, input logic [BEAT_BITS-1:0] data);
+    core_req_valid <= 1'b1;
+    core_req_op    <= op;
+    core_req_addr  <= addr;
+    core_req_id    <= id[CORE_ID_BITS-1:0];
+    core_req_beat  <= beat;
+    core_wdata     <= data;
+    @(posedge clk);
+    while (core_req_ready !== 1'b1) @(posedge clk);
+    core_req_valid <= 1'b0;
+  endtask
+
+  task automatic core_writeback(input logic [LINE_ADDR_BITS-1:0] addr, input int id);
+    core_transfer(CORE_OP_WRITEBACK, addr, id, 1'b0, {8{addr[31:0]}});
+    core_transfer(CORE_OP_WRITEBACK, addr, id, 1'b1, ~{8{addr[31:0]}});
+  endtask
+
+  task automatic reg_access(input logic write, input logic [5:0] address,
+                            input logic [31:0] data, output logic [31:0] read_data);
+    @(posedge reg_clk);
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    while (reg_ack !== 1'b1) @(posedge reg_clk);
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    while (reg_ack !== 1'b0) @(posedge reg_clk);
+  endtask
+
+  // Line address of bank, set and tag
+  function automatic logic [LINE_ADDR_BITS-1:0] line(input int bank, input int set, input int tag);
+    logic [31:0] stored_tag = tag;
+    return {stored_tag[31:2], set[5:0], bank[1:0], stored_tag[1:0]};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Sequence
+  // -------------------------------------------------------------------------
+  logic [31:0] read_value;
+  int          errors_seen;
+
+  initial begin : watchdog
+    repeat (TIMEOUT_CYCLES) @(posedge clk);
+    $display("FOURSTATE FAIL: time-out after %0d cycles", TIMEOUT_CYCLES);
+    $fatal(1, "time-out");
+  end
+
+  initial begin
+    // Both resets from time 0
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("reset released at cycle %0d, checks from cycle %0d", release_cycle, release_cycle + KNOWN_AFTER);
+
+    // Idle
+    repeat (IDLE_CYCLES) @(posedge clk);
+
+    // Register port
+    reg_access(1'b1, REG_MODE, 32'h0, read_value);
+    reg_access(1'b0, REG_ID, 32'h0, read_value);
+    if (read_value !== 32'h4c320018) begin
+      $display("FAIL ID register read %h", read_value);
+      errors_seen++;
+    end
+
+    // Read miss, write-back then read hit
+    core_transfer(CORE_OP_READ, line(0, 1, 32'h1234), 1, 1'b0, '0);
+    core_writeback(line(1, 2, 32'h2345), 2);
+    repeat (4) @(posedge clk);
+    core_transfer(CORE_OP_READ, line(1, 2, 32'h2345), 3, 1'b0, '0);
+
+    // Nine write-backs into one set, so a dirty line is evicted
+    for (int way = 0; way < 9; way++) begin
+      core_writeback(line(2, 5, 32'h3000 + way), 8 + way);
+    end
+
+    // Drain
+    repeat (200) @(posedge clk);
+
+    $display("response beats %0d, mesh reads %0d, mesh write-backs %0d, data-out beats %0d",
+             response_beats, mesh_reads, mesh_writebacks, dout_beats);
+    if (response_beats != 4 || mesh_reads < 1 || mesh_writebacks < 1 || dout_beats < 2) begin
+      $display("FAIL traffic did not complete");
+      errors_seen++;
+    end
+    if (failures != 0 || errors_seen != 0) begin
+      $display("FOURSTATE FAIL: %0d unknown outputs, %0d traffic faults", failures, errors_seen);
+      $fatal(1, "four-state check failed");
+    end
+    $display("FOURSTATE PASS: checks from %0d cycles after reset release over %0d cycles",
+             KNOWN_AFTER, cycle - release_cycle);
+    $finish;
+  end
+
+endmodule

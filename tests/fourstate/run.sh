@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run.sh  Four-state reset check of the slice RTL
+# ===========================================================================
+# Usage: tests/fourstate/run.sh NAME [RTL_DIR]
+# RTL_DIR stands in for rtl/ (a copy under build/ for the failing case).
+
+set -u
+
+name=${1:?usage: run.sh NAME [RTL_DIR]}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=$(cd "${2:-$root/rtl}" && pwd) || exit 1
+out=$root/build/fourstate/$name
+seed=${FOURSTATE_SEED:-1}
+
+rm -rf "$out"
+mkdir -p "$out"
+start=$(date +%s)
+
+# File list: fault package first, then models, RTL and bench
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+{
+    echo "-v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    echo "$root/tb/macros/l2c_fault_pkg.sv"
+    ls "$root"/tb/macros/*.sv | grep -v '/l2c_fault_pkg.sv$'
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+        "$root/designs/calvert_l2c.json" | sed "s|^rtl/|$rtl/|"
+    echo "$root/tests/fourstate/l2c_reset_x_tb.sv"
+} > "$out/files.f"
+while read -r file; do
+    if [ ! -f "${file#-v }" ]; then
+        echo "fourstate: FAIL, missing $file"
+        exit 1
+    fi
+done < "$out/files.f"
+
+# Simulation
+"$root/tools/fourstate.sh" "$out/files.f" l2c_reset_x_tb "$seed" "$out/sim.log"
+status=$?
+elapsed=$(( $(date +%s) - start ))
+grep -E '^(FAIL|FOURSTATE|reset released|response beats)' "$out/sim.log"
+
+if [ $status -ne 0 ] || ! grep -q '^FOURSTATE PASS' "$out/sim.log"; then
+    echo "fourstate: FAIL $name, exit $status after ${elapsed} s (log $out/sim.log)"
+    exit 1
+fi
+echo "fourstate: PASS $name in ${elapsed} s"
