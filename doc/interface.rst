@@ -24,13 +24,13 @@ document.
 
 The line address ``A[39:0]`` (PA[45:6]) is split as follows.
 
-============  ==========  ==============================================
-Field         Bits of A   Use
-============  ==========  ==============================================
-bank          A[3:2]      PA[9:8], selects one of four banks
-set           A[9:4]      PA[15:10], one of 64 sets in the bank
-tag           {A[39:10], A[1:0]}  32 bits, stored in the tag array
-============  ==========  ==============================================
+============  ====================  ====================================
+Field         Bits of A             Use
+============  ====================  ====================================
+bank          A[3:2]                PA[9:8], selects one of four banks
+set           A[9:4]                PA[15:10], one of 64 sets in a bank
+tag           {A[39:10], A[1:0]}    32 bits, stored in the tag array
+============  ====================  ====================================
 
 An evicted line's address is rebuilt from its bank, set and stored tag.
 
@@ -62,7 +62,7 @@ seen from the slice.
 ===============  ====  ======  ==============================================
 Port             Dir   Width   Description
 ===============  ====  ======  ==============================================
-clk              in    1       core clock, 1.02 GHz (0.980 ns)
+clk              in    1       core clock, 1.02 GHz (0.980 ns), ECO 1.06 GHz
 rst_n            in    1       core-domain reset, active low, asynchronous assert
 reg_clk          in    1       register-port clock, 100 MHz, asynchronous to clk
 reg_rst_n        in    1       register-port reset, active low
@@ -469,10 +469,13 @@ and the top issues the request again. With a double error, the bank
 invalidates the way with the double error. A read then returns
 ``rsl_tag_err`` with ``rsl_hit`` and ``rsl_replay`` low, and two beats with
 ``rd_err``, so the top must not take it as a miss. A write or fill returns
-``rsl_tag_err`` with ``rsl_replay``, and its replay finds the set clean.
+``rsl_tag_err`` and goes on, taking the invalidated way as an invalid one.
 With a single and a double error in one set, the same tag write corrects the
-single errors and invalidates the failing way, and the request is answered
-as for a double error.
+single errors and invalidates the failing way. A read is then answered as
+for a double error, and a write or fill returns ``rsl_tag_err`` with
+``rsl_replay`` and finds the set clean on its replay. An error of three or
+more bits in one tag word can look like a single error that no bit flip
+corrects, and its request is then replayed again each time.
 
 7.2 Issue rules the top keeps
 -----------------------------
