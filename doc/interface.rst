@@ -152,7 +152,10 @@ The slice sends a request only while it holds a request credit, and spends
 one credit for each. It holds REQ_CREDITS credits after reset. The mesh stop
 returns each credit by a one-cycle pulse of ``mesh_req_credit``.
 
-Write-back ids count up from 0 after reset, modulo 32.
+Write-back ids count up from 0 after reset, modulo 32. An id ties the data
+beats to their request and can be used again before its response arrives, so
+the mesh stop must not rely on ids to tell open write-backs apart. Responses
+to write-backs are counted, not matched.
 
 2.5 Mesh data out
 -----------------
@@ -312,7 +315,8 @@ is at the arbiter. A write to MODE wakes every bank and clears the quiet
 count, the awake windows and the miss ages before the new mode applies. A
 new MISS_LATENCY or WAKE_DELAY applies to misses allocated after the write.
 In mode 2 every parked request for a bank wakes it, also one that still
-waits for a fill.
+waits for a fill. A request parked because its bank is not AWAKE wakes the
+bank no later than the cycle after it is parked.
 
 5 Resets
 ========
@@ -381,7 +385,9 @@ Dirty victim and a later read of its line   The write-back request reaches
 ==========================================  ===================================
 
 Write-backs of one line, and a write-back and a read of one line, take
-effect in the order of acceptance. Requests to different lines keep no order.
+effect in the order of acceptance. A request that is replayed or parked when
+its result is known (edge 4) keeps its place ahead of every later request to
+its line. Requests to different lines keep no order.
 
 6.1 Errors
 ----------
