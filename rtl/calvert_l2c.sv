@@ -87,6 +87,8 @@ module calvert_l2c
   logic                      banks_ready;
 
   // Banks
+  logic [BANKS*BANK_CHAINS-1:0] bank_scan_in;
+  logic [BANKS*BANK_CHAINS-1:0] bank_scan_out;
   logic [BANKS-1:0]          bank_standby;
   logic [BANKS-1:0]          bank_init_done;
   logic [BANKS-1:0]          bank_idle;
@@ -120,6 +122,10 @@ module calvert_l2c
   logic                      head_beat;
   logic [BEAT_BITS-1:0]      head_wdata;
   logic                      head_take;
+  logic                      head_load;
+  logic                      head_from_skid;
+  logic                      skid_load;
+  logic [15:0]               skid_key;
 
   // Read bus
   logic                      bus_core_valid;
@@ -268,6 +274,13 @@ module calvert_l2c
     end
   end
 
+  // Bank chains
+  // Both ends of every bank chain are gated with scan_en, so that in
+  // functional use the long wires between the banks and the west edge
+  // carry constants and are not timed.
+  assign bank_scan_in                    = scan_in[BANKS*BANK_CHAINS-1:0] & {BANKS*BANK_CHAINS{scan_en}};
+  assign scan_out[BANKS*BANK_CHAINS-1:0] = bank_scan_out & {BANKS*BANK_CHAINS{scan_en}};
+
   // Top chains are stitched in layout
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_CHAINS] = '0;
 
@@ -303,8 +316,8 @@ module calvert_l2c
     .err_data_ce      (err_data_ce[0]),
     .err_data_ue      (err_data_ue[0]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7:0]),
-    .scan_out         (scan_out[7:0])
+    .scan_in          (bank_scan_in[7:0]),
+    .scan_out         (bank_scan_out[7:0])
   );
 
   l2c_bank u_bank1 (
@@ -335,8 +348,8 @@ module calvert_l2c
     .err_data_ce      (err_data_ce[1]),
     .err_data_ue      (err_data_ue[1]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[15:8]),
-    .scan_out         (scan_out[15:8])
+    .scan_in          (bank_scan_in[15:8]),
+    .scan_out         (bank_scan_out[15:8])
   );
 
   l2c_bank u_bank2 (
@@ -367,8 +380,8 @@ module calvert_l2c
     .err_data_ce      (err_data_ce[2]),
     .err_data_ue      (err_data_ue[2]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[23:16]),
-    .scan_out         (scan_out[23:16])
+    .scan_in          (bank_scan_in[23:16]),
+    .scan_out         (bank_scan_out[23:16])
   );
 
   l2c_bank u_bank3 (
@@ -399,8 +412,8 @@ module calvert_l2c
     .err_data_ce      (err_data_ce[3]),
     .err_data_ue      (err_data_ue[3]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[31:24]),
-    .scan_out         (scan_out[31:24])
+    .scan_in          (bank_scan_in[31:24]),
+    .scan_out         (bank_scan_out[31:24])
   );
 
   // ---------------------------------------------------------------------------
@@ -429,6 +442,10 @@ module calvert_l2c
     .head_beat      (head_beat),
     .head_wdata     (head_wdata),
     .head_take      (head_take),
+    .head_load      (head_load),
+    .head_from_skid (head_from_skid),
+    .skid_load      (skid_load),
+    .skid_key       (skid_key),
     .banks_ready    (banks_ready),
     .dab_free_after (dab_free_after),
     .bus_valid      (bus_core_valid),
@@ -534,6 +551,11 @@ module calvert_l2c
     .clk                (clk),
     .rst_n              (core_rst_n),
     .head_key           (head_addr[15:0]),
+    .skid_key           (skid_key),
+    .core_key           (core_req_addr[15:0]),
+    .head_load          (head_load),
+    .head_from_skid     (head_from_skid),
+    .skid_load          (skid_load),
     .head_key_match     (dab_head_match),
     .alloc_ok           (dab_alloc_ok),
     .alloc_entry        (dab_alloc_entry),
@@ -586,6 +608,11 @@ module calvert_l2c
     .clk               (clk),
     .rst_n             (core_rst_n),
     .head_key          (head_addr[15:0]),
+    .skid_key          (skid_key),
+    .core_key          (core_req_addr[15:0]),
+    .head_load         (head_load),
+    .head_from_skid    (head_from_skid),
+    .skid_load         (skid_load),
     .head_match        (mshr_head_match),
     .head_match_index  (mshr_head_index),
     .alloc_ok          (mshr_alloc_ok),

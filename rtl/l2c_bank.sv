@@ -59,11 +59,18 @@ module l2c_bank
   // Reset sweep and standby
   // =========================================================================
 
+  logic                reset_n;
   logic                sweeping;
   logic [SET_BITS-1:0] sweep_set;
 
+  // The reset is registered at the input before it fans out, so the wire
+  // from the top's synchronizer gets a cycle of its own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       sweeping  <= 1'b0;
       init_done <= 1'b0;
       sweep_set <= '0;
@@ -81,10 +88,10 @@ module l2c_bank
   // Standby also forces the macro clock gates off. The top raises it only
   // while the bank is idle, so in legal use the access-driven enables are
   // already low and this gating is a second guard.
-  assert property (@(posedge clk) disable iff (!rst_n) standby |-> idle && !req_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) standby |-> idle && !req_valid);
 
   // The pipeline relies on requests at least two cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && input_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_n) !(req_valid && input_valid));
 
   // =========================================================================
   // Input register, edge 2
@@ -97,7 +104,7 @@ module l2c_bank
   logic [CTX_BITS-1:0] input_ctx;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= req_valid;
@@ -134,7 +141,7 @@ module l2c_bank
   // A tag write at edge 5 takes the macros from a request issued two cycles
   // later, which is then replayed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookup_valid <= 1'b0;
       lookup_lost  <= 1'b0;
     end else begin
@@ -244,7 +251,7 @@ module l2c_bank
   logic [TAG_CODE_BITS-1:0] hit_new_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hit_read_line    <= 1'b0;
       hit_error_beats  <= 1'b0;
       hit_write_line   <= 1'b0;
@@ -332,7 +339,7 @@ module l2c_bank
   logic [2:0]          stage7_way;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage5_read        <= 1'b0;
       stage5_error_beats <= 1'b0;
       stage5_write       <= 1'b0;
@@ -561,14 +568,16 @@ module l2c_bank
   logic [BEAT_CHECK_BITS-1:0] raw_check;
 
   // Beat 0 of a request and beat 1 of the one before it never meet, because
-  // requests to a bank are at least two cycles apart.
-  assign raw_select[0] = stage5_read & ~stage5_way[2];
-  assign raw_select[1] = stage5_read & stage5_way[2];
-  assign raw_select[2] = stage6_read & ~stage6_way[2];
-  assign raw_select[3] = stage6_read & stage6_way[2];
+  // requests to a bank are at least two cycles apart. The selects also drop
+  // with the registered reset, so the output data are zero by the third edge
+  // of a reset although the stages clear one edge later.
+  assign raw_select[0] = stage5_read & ~stage5_way[2] & reset_n;
+  assign raw_select[1] = stage5_read & stage5_way[2] & reset_n;
+  assign raw_select[2] = stage6_read & ~stage6_way[2] & reset_n;
+  assign raw_select[3] = stage6_read & stage6_way[2] & reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       raw_valid       <= 1'b0;
       raw_beat        <= 1'b0;
       raw_error_beats <= 1'b0;
@@ -589,8 +598,8 @@ module l2c_bank
                | (beat0_read_check[1] & {BEAT_CHECK_BITS{raw_select[1]}})
                | (beat1_read_check[0] & {BEAT_CHECK_BITS{raw_select[2]}})
                | (beat1_read_check[1] & {BEAT_CHECK_BITS{raw_select[3]}});
-    raw_ctx   <= (stage5_ctx & {CTX_BITS{stage5_read | stage5_error_beats}})
-               | (stage6_ctx & {CTX_BITS{stage6_read | stage6_error_beats}});
+    raw_ctx   <= (stage5_ctx & {CTX_BITS{(stage5_read | stage5_error_beats) & reset_n}})
+               | (stage6_ctx & {CTX_BITS{(stage6_read | stage6_error_beats) & reset_n}});
   end
 
   // =========================================================================
@@ -618,7 +627,7 @@ module l2c_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rd_valid    <= 1'b0;
       rd_beat     <= 1'b0;
       rd_err      <= 1'b0;
@@ -642,11 +651,24 @@ module l2c_bank
   // Status and scan
   // =========================================================================
 
-  assign idle = init_done
-              & ~(input_valid | lookup_valid | rsl_valid)
-              & ~(stage5_read | stage5_error_beats | stage5_write)
-              & ~(stage6_read | stage6_error_beats | stage6_write)
-              & ~(stage7_write | raw_valid | rd_valid);
+  // Idle is registered from the next values of the stage flags, so the top
+  // sees a flip-flop with the same timing as the flags themselves.
+  logic idle_next;
+
+  assign idle_next = (init_done | (sweeping & (&sweep_set)))
+                   & ~(req_valid | input_valid | lookup_valid)
+                   & ~(hit_read_line | hit_error_beats | hit_write_line)
+                   & ~(stage5_read | stage5_error_beats | stage5_write)
+                   & ~(stage6_read | stage6_error_beats | stage6_write)
+                   & ~raw_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= idle_next;
+    end
+  end
 
   // Chains are stitched in layout
   assign scan_out = '0;

@@ -33,6 +33,12 @@ module l2c_core_if
   output logic [BEAT_BITS-1:0]       head_wdata,
   input  logic                       head_take,
 
+  // Slot moves, for the key matches
+  output logic                       head_load,
+  output logic                       head_from_skid,
+  output logic                       skid_load,
+  output logic [15:0]                skid_key,
+
   // Admission
   input  logic                       banks_ready,
   input  logic [5:0]                 dab_free_after,
@@ -60,11 +66,12 @@ module l2c_core_if
   logic [LINE_ADDR_BITS-1:0] skid_addr;
   logic [CORE_ID_BITS-1:0]   skid_id;
   logic                      skid_beat;
-  logic [BEAT_BITS-1:0]      skid_wdata;
 
-  logic                      head_load;
-  logic                      head_from_skid;
-  logic                      skid_load;
+  // Write data in arrival order
+  logic                      read_slot;
+  logic                      write_slot;
+  logic [BEAT_BITS-1:0]      slot_wdata [2];
+
   logic                      head_valid_next;
   logic                      skid_valid_next;
   logic                      head_op_next;
@@ -113,20 +120,42 @@ module l2c_core_if
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_op    <= head_from_skid ? skid_op    : core_req_op;
-      head_addr  <= head_from_skid ? skid_addr  : core_req_addr;
-      head_id    <= head_from_skid ? skid_id    : core_req_id;
-      head_beat  <= head_from_skid ? skid_beat  : core_req_beat;
-      head_wdata <= head_from_skid ? skid_wdata : core_wdata;
+      head_op   <= head_from_skid ? skid_op   : core_req_op;
+      head_addr <= head_from_skid ? skid_addr : core_req_addr;
+      head_id   <= head_from_skid ? skid_id   : core_req_id;
+      head_beat <= head_from_skid ? skid_beat : core_req_beat;
     end
     if (skid_load) begin
-      skid_op    <= core_req_op;
-      skid_addr  <= core_req_addr;
-      skid_id    <= core_req_id;
-      skid_beat  <= core_req_beat;
-      skid_wdata <= core_wdata;
+      skid_op   <= core_req_op;
+      skid_addr <= core_req_addr;
+      skid_id   <= core_req_id;
+      skid_beat <= core_req_beat;
     end
   end
+
+  // The write data stay in the slot they were written to, and a pointer
+  // marks the head's. A taken head then moves no data, which keeps the issue
+  // decision off the enables of 512 flip-flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      read_slot  <= read_slot ^ head_take;
+      write_slot <= write_slot ^ push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (push && write_slot == 1'(slot)) begin
+        slot_wdata[slot] <= core_wdata;
+      end
+    end
+  end
+
+  assign head_wdata = slot_wdata[read_slot];
+  assign skid_key   = skid_addr[15:0];
 
   // Entries the slots will claim
   assign head_op_next   = head_load ? (head_from_skid ? skid_op : core_req_op) : head_op;

@@ -10,6 +10,11 @@ module l2c_dab
 
   // Allocation for the request at the head
   input  logic [15:0]                head_key,
+  input  logic [15:0]                skid_key,
+  input  logic [15:0]                core_key,
+  input  logic                       head_load,
+  input  logic                       head_from_skid,
+  input  logic                       skid_load,
   output logic                       head_key_match,
   output logic                       alloc_ok,
   output logic [4:0]                 alloc_entry,
@@ -83,6 +88,11 @@ module l2c_dab
   logic [4:0]   pred      [N];
 
   logic [N-1:0] head_eq;
+  logic [N-1:0] skid_eq;
+  logic [N-1:0] head_stay;
+  logic [N-1:0] skid_stay;
+  logic [N-1:0] core_eq;
+  logic [N-1:0] freed;
   logic [N-1:0] release_eq;
   logic [N-1:0] pred_eq;
   logic [N-1:0] tail_match;
@@ -98,7 +108,9 @@ module l2c_dab
 
   logic         pick_valid;
   logic [4:0]   pick;
-  logic [4:0]   pointer;
+  logic [N-1:0] pick_onehot;
+  logic [N-1:0] upper;
+  logic [N-1:0] upper_eligible;
   logic         next_alloc_ok;
   logic [4:0]   next_alloc_entry;
 
@@ -109,10 +121,34 @@ module l2c_dab
   logic [45:0]  header1_read;
   // verilator lint_on UNUSEDSIGNAL
 
+  // Key matches of the input slots
+  // The matches of the head and skid keys are flip-flops, set up a cycle
+  // ahead from the entries' next state, because the match decides the park
+  // in the same cycle as the issue. Only the key arriving from the core is
+  // compared with every entry.
+  assign freed = result_free ? result_onehot : '0;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      head_stay[i] = alloc_onehot[i] | (head_eq[i] & ~freed[i]);
+      skid_stay[i] = alloc_onehot[i] ? (head_key == skid_key) : (skid_eq[i] & ~freed[i]);
+      core_eq[i]   = alloc_onehot[i] ? (head_key == core_key) : (valid[i] & ~freed[i] & (key[i] == core_key));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_eq <= '0;
+      skid_eq <= '0;
+    end else begin
+      head_eq <= head_load ? (head_from_skid ? skid_stay : core_eq) : head_stay;
+      skid_eq <= skid_load ? core_eq : skid_stay;
+    end
+  end
+
   // Comparators
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      head_eq[i]    = valid[i] & (key[i] == head_key);
       release_eq[i] = valid[i] & wait_mshr[i] & (mshr[i] == mshr_free_index);
       pred_eq[i]    = valid[i] & has_pred[i] & (pred[i] == result_entry);
     end
@@ -123,12 +159,11 @@ module l2c_dab
 
   assign alloc_onehot  = alloc_valid ? (N'(1) << alloc_entry) : '0;
   assign result_onehot = (result_free | result_park) ? (N'(1) << result_entry) : '0;
-  assign cand_onehot   = cand_valid ? (N'(1) << cand_entry) : '0;
 
   // Chain link for a new entry
   // The tail of a freed entry's chain is that entry alone, so a tail freed in
   // this cycle gives the new entry no predecessor.
-  assign tail_match   = head_eq & is_tail & ~(result_free ? result_onehot : '0);
+  assign tail_match   = head_eq & is_tail & ~freed;
   assign new_has_pred = |tail_match;
 
   always_comb begin
@@ -212,6 +247,19 @@ module l2c_dab
     end
   end
 
+  // Bits above the lowest set bit
+  function automatic logic [N-1:0] above_lowest(input logic [N-1:0] requests);
+    above_lowest = requests << 1;
+    for (int step = 1; step < N; step *= 2) begin
+      above_lowest = above_lowest | (above_lowest << step);
+    end
+  endfunction
+
+  // Lowest set bit
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] requests);
+    lowest = requests & ~above_lowest(requests);
+  endfunction
+
   // Replay pick, round robin
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -221,40 +269,50 @@ module l2c_dab
     end
   end
 
+  // The round-robin pointer is kept as a mask of the entries at or above it,
+  // so the pick is two lowest-bit searches and no compare.
+  assign upper_eligible = eligible & upper;
+  assign pick_valid     = |eligible;
+  assign pick_onehot    = (|upper_eligible) ? lowest(upper_eligible) : lowest(eligible);
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
-        pick_valid = 1'b1;
-        pick       = 5'(i);
-      end
-    end
-    for (int i = N - 1; i >= 0; i--) begin
-      if (eligible[i] && 5'(i) >= pointer) begin
-        pick = 5'(i);
+    pick = '0;
+    for (int i = 0; i < N; i++) begin
+      if (pick_onehot[i]) begin
+        pick = pick | 5'(i);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_valid <= 1'b0;
-      cand_entry <= '0;
-      pointer    <= '0;
+      cand_valid  <= 1'b0;
+      cand_entry  <= '0;
+      cand_onehot <= '0;
+      upper       <= '1;
     end else begin
-      cand_valid <= pick_valid;
+      cand_valid  <= pick_valid;
+      cand_onehot <= pick_onehot;
       if (pick_valid) begin
         cand_entry <= pick;
-        pointer    <= pick + 5'd1;
+        upper      <= pick_onehot[N-1] ? '1 : above_lowest(pick_onehot);
       end
+    end
+  end
+
+  logic [15:0] pick_key;
+
+  always_comb begin
+    pick_key = '0;
+    for (int i = 0; i < N; i++) begin
+      pick_key = pick_key | (key[i] & {16{pick_onehot[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      cand_op  <= op[pick];
-      cand_key <= key[pick];
+      cand_op  <= |(op & pick_onehot);
+      cand_key <= pick_key;
     end
   end
 
@@ -357,5 +415,15 @@ module l2c_dab
       end
     end
   end
+
+  // Registered matches against a direct compare
+  function automatic logic [N-1:0] matches_of(input logic [15:0] probe);
+    for (int i = 0; i < N; i++) begin
+      matches_of[i] = valid[i] & (key[i] == probe);
+    end
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n) head_eq == matches_of(head_key));
+  assert property (@(posedge clk) disable iff (!rst_n) skid_eq == matches_of(skid_key));
 
 endmodule

@@ -12,6 +12,11 @@ module l2c_mshr
 
   // Line match for the request at the head
   input  logic [15:0]                head_key,
+  input  logic [15:0]                skid_key,
+  input  logic [15:0]                core_key,
+  input  logic                       head_load,
+  input  logic                       head_from_skid,
+  input  logic                       skid_load,
   output logic                       head_match,
   output logic [4:0]                 head_match_index,
 
@@ -77,21 +82,48 @@ module l2c_mshr
   logic [15:0]               age   [N];
 
   logic [N-1:0]              head_eq;
+  logic [N-1:0]              skid_eq;
+  logic [N-1:0]              head_stay;
+  logic [N-1:0]              skid_stay;
+  logic [N-1:0]              core_eq;
   logic [N-1:0]              waiting;
   logic [N-1:0]              alloc_onehot;
   logic [N-1:0]              free_onehot;
   logic [N-1:0]              fill_cand_onehot;
   logic [N-1:0]              ready;
   logic [N-1:0]              aged_vector;
+  logic [N-1:0]              send_wanted;
+  logic [N-1:0]              send_onehot;
+  logic [N-1:0]              pick_onehot;
 
   logic                      pick_valid;
-  logic [4:0]                pick;
+
+  // Key matches of the input slots
+  // As in the delayed-access buffer, the head and skid matches are
+  // flip-flops set up from the entries' next state.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      head_stay[i] = alloc_onehot[i] ? (alloc_addr[15:0] == head_key) : (head_eq[i] & ~free_onehot[i]);
+      skid_stay[i] = alloc_onehot[i] ? (alloc_addr[15:0] == skid_key) : (skid_eq[i] & ~free_onehot[i]);
+      core_eq[i]   = alloc_onehot[i] ? (alloc_addr[15:0] == core_key)
+                                     : (valid[i] & ~free_onehot[i] & (addr[i][15:0] == core_key));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_eq <= '0;
+      skid_eq <= '0;
+    end else begin
+      head_eq <= head_load ? (head_from_skid ? skid_stay : core_eq) : head_stay;
+      skid_eq <= skid_load ? core_eq : skid_stay;
+    end
+  end
 
   // Head match
   always_comb begin
     head_match_index = '0;
     for (int i = N - 1; i >= 0; i--) begin
-      head_eq[i] = valid[i] & (addr[i][15:0] == head_key);
       if (head_eq[i]) begin
         head_match_index = 5'(i);
       end
@@ -102,7 +134,6 @@ module l2c_mshr
 
   assign alloc_onehot     = alloc_valid ? (N'(1) << alloc_index) : '0;
   assign free_onehot      = free_valid ? (N'(1) << result_index) : '0;
-  assign fill_cand_onehot = fill_cand_valid ? (N'(1) << fill_cand_index) : '0;
 
   // Entry state
   always_ff @(posedge clk) begin
@@ -183,60 +214,90 @@ module l2c_mshr
     end
   end
 
-  // Mesh read pick
-  always_comb begin
-    send_index = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (valid[i] && need_read[i]) begin
-        send_index = 5'(i);
+  // Lowest set bit
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] requests);
+    logic [N-1:0] below;
+    below = requests << 1;
+    for (int step = 1; step < N; step *= 2) begin
+      below = below | (below << step);
+    end
+    lowest = requests & ~below;
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [4:0] index_of(input logic [N-1:0] onehot);
+    index_of = '0;
+    for (int i = 0; i < N; i++) begin
+      if (onehot[i]) begin
+        index_of = index_of | 5'(i);
       end
     end
-  end
+  endfunction
 
-  assign send_pending = |(valid & need_read);
+  // Mesh read pick
+  assign send_wanted  = valid & need_read;
+  assign send_onehot  = lowest(send_wanted);
+  assign send_index   = index_of(send_onehot);
+  assign send_pending = |send_wanted;
   assign send_valid   = send_pending & send_enable;
 
   // Fill candidate pick
+  // Picks are one-hot and read the entries through AND-OR trees, because an
+  // encoded index followed by a multiplexer was too deep for the cycle.
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int i = N - 1; i >= 0; i--) begin
+    for (int i = 0; i < N; i++) begin
       ready[i] = valid[i] & ~fill_issued[i] & ~fill_cand_onehot[i]
                & (error[i] | (beat0_in[i] & beat1_in[i] & bank_awake[addr[i][3:2]]));
-      if (ready[i]) begin
-        pick_valid = 1'b1;
-        pick       = 5'(i);
-      end
     end
   end
 
-  // One address read port
-  // A mesh read takes the port first, and the fill candidate then waits a
-  // cycle, because sends are rare and the port is a wide multiplexer.
-  logic [4:0]                read_index;
-  logic [LINE_ADDR_BITS-1:0] read_addr;
+  assign pick_onehot = lowest(ready);
+  assign pick_valid  = |ready;
+
+  // Entry reads
+  // The mesh read and the fill candidate each have their own AND-OR read of
+  // the addresses, so the mesh request register does not wait for the fill
+  // pick. A mesh read still goes first, and the candidate then waits a cycle.
+  logic [LINE_ADDR_BITS-1:0] pick_addr;
+  logic [CORE_ID_BITS-1:0]   pick_id;
+  logic                      pick_error;
+  logic                      pick_answered;
   logic                      cand_load;
 
-  assign read_index = send_valid ? send_index : pick;
-  assign read_addr  = addr[read_index];
-  assign send_addr  = read_addr;
-  assign cand_load  = pick_valid & ~send_valid;
+  always_comb begin
+    send_addr     = '0;
+    pick_addr     = '0;
+    pick_id       = '0;
+    pick_error    = 1'b0;
+    pick_answered = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      send_addr     = send_addr | (addr[i] & {LINE_ADDR_BITS{send_onehot[i]}});
+      pick_addr     = pick_addr | (addr[i] & {LINE_ADDR_BITS{pick_onehot[i]}});
+      pick_id       = pick_id | (id[i] & {CORE_ID_BITS{pick_onehot[i]}});
+      pick_error    = pick_error | (error[i] & pick_onehot[i]);
+      pick_answered = pick_answered | (answered[i] & pick_onehot[i]);
+    end
+  end
+
+  assign cand_load = pick_valid & ~send_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_cand_valid <= 1'b0;
+      fill_cand_valid  <= 1'b0;
+      fill_cand_onehot <= '0;
     end else begin
-      fill_cand_valid <= cand_load;
+      fill_cand_valid  <= cand_load;
+      fill_cand_onehot <= cand_load ? pick_onehot : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cand_load) begin
-      fill_cand_index  <= pick;
-      fill_cand_error  <= error[pick];
-      fill_cand_answer <= ~answered[pick];
-      fill_cand_addr   <= read_addr;
-      fill_cand_id     <= id[pick];
+      fill_cand_index  <= index_of(pick_onehot);
+      fill_cand_error  <= pick_error;
+      fill_cand_answer <= ~pick_answered;
+      fill_cand_addr   <= pick_addr;
+      fill_cand_id     <= pick_id;
     end
   end
 
@@ -281,5 +342,15 @@ module l2c_mshr
   end
 
   assign any_free = alloc_ok;
+
+  // Registered matches against a direct compare
+  function automatic logic [N-1:0] matches_of(input logic [15:0] probe);
+    for (int i = 0; i < N; i++) begin
+      matches_of[i] = valid[i] & (addr[i][15:0] == probe);
+    end
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n) head_eq == matches_of(head_key));
+  assert property (@(posedge clk) disable iff (!rst_n) skid_eq == matches_of(skid_key));
 
 endmodule

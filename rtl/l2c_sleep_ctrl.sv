@@ -105,16 +105,20 @@ module l2c_sleep_ctrl
     end
   end
 
+  // The arbiter, the MSHRs and the delayed-access buffer read bank_awake
+  // early in their cycle, so it has a flip-flop of its own.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
-        state[b]   <= BANK_AWAKE;
-        standby[b] <= 1'b0;
-        delay[b]   <= '0;
-        window[b]  <= '0;
+        state[b]      <= BANK_AWAKE;
+        bank_awake[b] <= 1'b1;
+        standby[b]    <= 1'b0;
+        delay[b]      <= '0;
+        window[b]     <= '0;
       end else begin
-        state[b]   <= state_next[b];
-        standby[b] <= state_next[b] == BANK_STANDBY;
+        state[b]      <= state_next[b];
+        bank_awake[b] <= state_next[b] == BANK_AWAKE;
+        standby[b]    <= state_next[b] == BANK_STANDBY;
         if (wake_event[b]) begin
           delay[b] <= wake_delay;
         end else if (delay[b] != 8'd0) begin
@@ -143,7 +147,6 @@ module l2c_sleep_ctrl
     any_standby = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       bank_state[2*b +: 2] = state[b];
-      bank_awake[b]        = state[b] == BANK_AWAKE;
       any_standby          = any_standby | (state[b] == BANK_STANDBY);
     end
   end

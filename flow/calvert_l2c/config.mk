@@ -23,13 +23,15 @@ export ADDITIONAL_LIBS       = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLD
 # ---------------------------------------------------------------------------
 export VERILOG_FILES         = $(SYNTH_NETLIST_FILES)
 export SDC_FILE              = $(FLOW_ROOT)/constraints/calvert_l2c_func.sdc
-export SCAN_EN_FREE          = 1
+# Setup is timed with scan_en at 0. The scan ports' paths are gated by
+# scan_en, so with it free they would be timed against the functional budgets.
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export POST_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_GATE            = scan_en
 export MACRO_PLACEMENT_TCL   = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS        = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACE_HALO      = 2.16 2.16

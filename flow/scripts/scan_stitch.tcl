@@ -4,7 +4,9 @@
 # SCAN_CHAINS lists the chains of each clock, as CLOCK:FIRST-LAST, for the
 # ports scan_in[N] and scan_out[N]. SCAN_NOT_LAST lists instance patterns
 # (synchronizer first stages) that must not end a chain, because the chain's
-# scan_out would then carry an unsynchronized value.
+# scan_out would then carry an unsynchronized value. SCAN_GATE names the
+# shift enable port. When it is set, each chain's scan_in and scan_out pass
+# through an AND with it, so that both are constant in functional mode.
 
 set block       [ord::get_db_block]
 set max_length  $::env(SCAN_MAX_LENGTH)
@@ -69,6 +71,19 @@ proc clock_root {iterm} {
     return ""
 }
 
+# AND of a net with the shift enable, placed at an instance
+proc gate_net {block net enable master name near} {
+    set gate [odb::dbInst_create $block $master $name]
+    lassign [$near getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block "${name}_y"]
+    [$gate findITerm Y] connect $gated
+    return $gated
+}
+
 # Synchronizer first stage
 proc ends_unsafely {name patterns} {
     foreach pattern $patterns {
@@ -90,6 +105,18 @@ foreach inst [$block getInsts] {
     set root [clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
     lappend domain($root) [list $inst $x $y]
+}
+
+# ---------------------------------------------------------------------------
+# Shift enable gates
+# ---------------------------------------------------------------------------
+set gate_enable ""
+if {[info exists ::env(SCAN_GATE)] && $::env(SCAN_GATE) ne ""} {
+    set gate_enable [port_net $block $::env(SCAN_GATE)]
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    if {$gate_master eq "NULL"} {
+        utl::error FLW 916 "No master AND2x2_ASAP7_75t_R for the scan gates"
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -134,6 +161,10 @@ foreach entry $::env(SCAN_CHAINS) {
 
         set port   [expr {$first + $chain}]
         set source [port_net $block "scan_in\[$port\]"]
+        if {$gate_enable ne ""} {
+            set source [gate_net $block $source $gate_enable $gate_master \
+                            "scan_gate_in_$port" [lindex $order 0]]
+        }
         foreach inst $order {
             [$inst findITerm SI] connect $source
             set source [pin_net $block $inst QN]
@@ -142,6 +173,10 @@ foreach entry $::env(SCAN_CHAINS) {
         set out [$block findBTerm "scan_out\[$port\]"]
         if {$out eq "NULL"} {
             utl::error FLW 914 "No port scan_out\[$port\]"
+        }
+        if {$gate_enable ne ""} {
+            set source [gate_net $block $source $gate_enable $gate_master \
+                            "scan_gate_out_$port" [lindex $order end]]
         }
         set tied [$out getNet]
         $out disconnect
