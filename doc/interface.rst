@@ -336,9 +336,12 @@ While ``rst_n`` is low, ``core_req_ready``, ``core_rsp_valid``,
 rows of its tag array in 64 cycles. ``core_req_ready`` rises once all four
 banks are done, no later than 80 cycles after ``rst_n`` rises. The cache is
 then empty, and every line it held, dirty or not, is lost. All registers
-return to their reset values. A register request that is in flight, or that
-arrives, while the core domain is in reset is answered only after the core
-domain leaves reset, and then from the reset values.
+return to their reset values. A register request whose access the core
+domain has already made when ``rst_n`` is asserted keeps its acknowledge
+through the reset and completes with the data read before it, so the
+acknowledge never crosses as a short pulse. A request whose access has not
+been made, or that arrives while the core domain is in reset, is answered
+only after the core domain leaves reset, and then from the reset values.
 
 5.2 Reset of reg_rst_n
 ----------------------
