@@ -52,6 +52,7 @@ module l2c_sleep_ctrl
   logic [BANKS-1:0] wake;
   logic [BANKS-1:0] may_sleep;
   logic [BANKS-1:0] blocked;
+  logic             any_blocked;
   logic [BANKS-1:0] wake_event;
 
   // Idle-time mode, all banks together
@@ -59,17 +60,22 @@ module l2c_sleep_ctrl
   assign idle_sleep = quiet >= quiet_cycles;
 
   // Conditions for each bank
+  assign blocked     = ~bank_idle | pipe_busy | pending | {BANKS{mode_write}};
+  assign any_blocked = |blocked;
+
+  // In idle-time mode one busy bank holds every bank awake. A bank that
+  // slept alone would strand the replays parked for it, because the DAB
+  // count that woke it has dropped below the wake level.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      blocked[b] = ~bank_idle[b] | pipe_busy[b] | pending[b] | mode_write;
       case (mode)
         MODE_IDLE: begin
           wake[b]      = idle_wake;
-          may_sleep[b] = idle_sleep;
+          may_sleep[b] = idle_sleep & ~any_blocked;
         end
         MODE_STANDBY: begin
           wake[b]      = parked_for_bank[b] | fill_for_bank[b];
-          may_sleep[b] = window[b] >= awake_window;
+          may_sleep[b] = (window[b] >= awake_window) & ~blocked[b];
         end
         default: begin
           wake[b]      = 1'b1;
@@ -86,7 +92,7 @@ module l2c_sleep_ctrl
       wake_event[b] = 1'b0;
       case (state[b])
         BANK_AWAKE: begin
-          if (!wake[b] && may_sleep[b] && !blocked[b]) begin
+          if (!wake[b] && may_sleep[b]) begin
             state_next[b] = BANK_STANDBY;
           end
         end
