@@ -68,11 +68,21 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=miss",
+      "+test=credits",
+      "+test=sleep_idle",
+      "+test=sleep_standby",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/l2c_model.py",
   "macros": [
     "l2c_bank",
     "fakeregfile_64x64",

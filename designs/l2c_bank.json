@@ -13,8 +13,18 @@
     "rtl/l2c_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.98, "target_ns": 0.98}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "calvert_l2c_tb",
     "files": [
@@ -45,13 +55,41 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=credits",
+      "+test=sleep_idle",
+      "+test=sleep_standby",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "model": "model/l2c_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/l2c_bank/config.mk", "sdc": ["constraints/l2c_bank_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/l2c_bank/config.mk",
+    "sdc": [
+      "constraints/l2c_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

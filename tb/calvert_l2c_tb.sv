@@ -1,0 +1,2157 @@
+// ===========================================================================
+// calvert_l2c_tb.sv  Self-checking testbench of the Calvert-L2C slice
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module calvert_l2c_tb;
+
+  import l2c_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and run selection
+  // ==========================================================================
+
+  real         period_ns     = 0.980;
+  real         reg_period_ns = 10.0;
+  string       test_name     = "workload";
+  int unsigned seed          = 1;
+
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace      = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Asynchronous reg_clk
+  initial begin
+    #3.337;
+    forever begin
+      #(reg_period_ns / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  logic         scan_en;
+  logic [44:0]  scan_in;
+  logic [44:0]  scan_out;
+
+  logic         core_req_valid;
+  logic         core_req_ready;
+  logic         core_req_op;
+  logic [39:0]  core_req_addr;
+  logic [5:0]   core_req_id;
+  logic         core_req_beat;
+  logic [255:0] core_wdata;
+  logic         core_rsp_valid;
+  logic [5:0]   core_rsp_id;
+  logic         core_rsp_beat;
+  logic         core_rsp_err;
+  logic [255:0] core_rsp_data;
+
+  logic         mesh_req_valid;
+  logic         mesh_req_op;
+  logic [39:0]  mesh_req_addr;
+  logic [4:0]   mesh_req_id;
+  logic         mesh_req_credit;
+  logic         mesh_dout_valid;
+  logic [4:0]   mesh_dout_id;
+  logic         mesh_dout_beat;
+  logic         mesh_dout_err;
+  logic [255:0] mesh_dout_data;
+  logic         mesh_dout_credit;
+  logic         mesh_rsp_valid;
+  logic         mesh_rsp_op;
+  logic [4:0]   mesh_rsp_id;
+  logic         mesh_rsp_err;
+  logic         mesh_rsp_credit;
+  logic         mesh_din_valid;
+  logic [4:0]   mesh_din_id;
+  logic         mesh_din_beat;
+  logic [255:0] mesh_din_data;
+  logic         mesh_din_credit;
+
+  logic         act_issue;
+  logic         act_exec;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [5:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  calvert_l2c dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .core_req_valid   (core_req_valid),
+    .core_req_ready   (core_req_ready),
+    .core_req_op      (core_req_op),
+    .core_req_addr    (core_req_addr),
+    .core_req_id      (core_req_id),
+    .core_req_beat    (core_req_beat),
+    .core_wdata       (core_wdata),
+    .core_rsp_valid   (core_rsp_valid),
+    .core_rsp_id      (core_rsp_id),
+    .core_rsp_beat    (core_rsp_beat),
+    .core_rsp_err     (core_rsp_err),
+    .core_rsp_data    (core_rsp_data),
+    .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_op      (mesh_req_op),
+    .mesh_req_addr    (mesh_req_addr),
+    .mesh_req_id      (mesh_req_id),
+    .mesh_req_credit  (mesh_req_credit),
+    .mesh_dout_valid  (mesh_dout_valid),
+    .mesh_dout_id     (mesh_dout_id),
+    .mesh_dout_beat   (mesh_dout_beat),
+    .mesh_dout_err    (mesh_dout_err),
+    .mesh_dout_data   (mesh_dout_data),
+    .mesh_dout_credit (mesh_dout_credit),
+    .mesh_rsp_valid   (mesh_rsp_valid),
+    .mesh_rsp_op      (mesh_rsp_op),
+    .mesh_rsp_id      (mesh_rsp_id),
+    .mesh_rsp_err     (mesh_rsp_err),
+    .mesh_rsp_credit  (mesh_rsp_credit),
+    .mesh_din_valid   (mesh_din_valid),
+    .mesh_din_id      (mesh_din_id),
+    .mesh_din_beat    (mesh_din_beat),
+    .mesh_din_data    (mesh_din_data),
+    .mesh_din_credit  (mesh_din_credit),
+    .act_issue        (act_issue),
+    .act_exec         (act_exec),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
+  );
+
+  l2c_tb_core core (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_req_valid (core_req_valid),
+    .core_req_ready (core_req_ready),
+    .core_req_op    (core_req_op),
+    .core_req_addr  (core_req_addr),
+    .core_req_id    (core_req_id),
+    .core_req_beat  (core_req_beat),
+    .core_wdata     (core_wdata),
+    .core_rsp_valid (core_rsp_valid),
+    .core_rsp_id    (core_rsp_id),
+    .core_rsp_beat  (core_rsp_beat),
+    .core_rsp_err   (core_rsp_err),
+    .core_rsp_data  (core_rsp_data)
+  );
+
+  l2c_tb_mesh mesh (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_op      (mesh_req_op),
+    .mesh_req_addr    (mesh_req_addr),
+    .mesh_req_id      (mesh_req_id),
+    .mesh_req_credit  (mesh_req_credit),
+    .mesh_dout_valid  (mesh_dout_valid),
+    .mesh_dout_id     (mesh_dout_id),
+    .mesh_dout_beat   (mesh_dout_beat),
+    .mesh_dout_err    (mesh_dout_err),
+    .mesh_dout_data   (mesh_dout_data),
+    .mesh_dout_credit (mesh_dout_credit),
+    .mesh_rsp_valid   (mesh_rsp_valid),
+    .mesh_rsp_op      (mesh_rsp_op),
+    .mesh_rsp_id      (mesh_rsp_id),
+    .mesh_rsp_err     (mesh_rsp_err),
+    .mesh_rsp_credit  (mesh_rsp_credit),
+    .mesh_din_valid   (mesh_din_valid),
+    .mesh_din_id      (mesh_din_id),
+    .mesh_din_beat    (mesh_din_beat),
+    .mesh_din_data    (mesh_din_data),
+    .mesh_din_credit  (mesh_din_credit)
+  );
+
+  l2c_tb_regs regs (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .clk       (clk),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  l2c_tb_protocol protocol (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_req_ready   (core_req_ready),
+    .core_rsp_valid   (core_rsp_valid),
+    .core_rsp_id      (core_rsp_id),
+    .core_rsp_beat    (core_rsp_beat),
+    .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_credit  (mesh_req_credit),
+    .mesh_dout_valid  (mesh_dout_valid),
+    .mesh_dout_id     (mesh_dout_id),
+    .mesh_dout_beat   (mesh_dout_beat),
+    .mesh_dout_credit (mesh_dout_credit),
+    .mesh_rsp_valid   (mesh_rsp_valid),
+    .mesh_rsp_credit  (mesh_rsp_credit),
+    .mesh_din_valid   (mesh_din_valid),
+    .mesh_din_credit  (mesh_din_credit)
+  );
+
+  // ==========================================================================
+  // Activity inputs and test inputs
+  // ==========================================================================
+
+  localparam int ACT_LOW      = 0;
+  localparam int ACT_RANDOM   = 1;
+  localparam int ACT_ISSUE_8  = 2;
+  localparam int ACT_EXEC_8   = 3;
+
+  int act_mode = ACT_RANDOM;
+
+  initial begin
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    act_issue = 1'b0;
+    act_exec  = 1'b0;
+  end
+
+  always begin
+    @(negedge clk);
+    #0.01;
+    case (act_mode)
+      ACT_RANDOM: begin
+        act_issue = random_below(4) != 0;
+        act_exec  = random_below(3) != 0;
+      end
+      ACT_ISSUE_8: begin
+        act_issue = cycle % 8 == 0;
+        act_exec  = 1'b0;
+      end
+      ACT_EXEC_8: begin
+        act_issue = 1'b0;
+        act_exec  = cycle % 8 == 3;
+      end
+      default: begin
+        act_issue = 1'b0;
+        act_exec  = 1'b0;
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  int mshr_entries = 32;
+
+  task automatic cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic reg_write(input logic [5:0] addr, input logic [31:0] value);
+    regs.write(addr, value);
+  endtask
+
+  task automatic reg_read(input logic [5:0] addr, output logic [31:0] value);
+    regs.read(addr, value);
+  endtask
+
+  task automatic reg_expect(input logic [5:0] addr, input logic [31:0] expected, input string what);
+    regs.expect_value(addr, expected, what);
+  endtask
+
+  function automatic int bank_state(input logic [31:0] value, input int bank);
+    return int'(value[2*bank +: 2]);
+  endfunction
+
+  // Counter clear
+  task automatic clear_counters();
+    reg_write(REG_TAG_ERRORS, 32'h0);
+    reg_write(REG_DATA_ERRORS, 32'h0);
+    reg_write(REG_MESH_ERRORS, 32'h0);
+    reg_write(REG_HIT_COUNT, 32'h0);
+    reg_write(REG_MISS_COUNT, 32'h0);
+    reg_write(REG_STANDBY_COUNT, 32'h0);
+  endtask
+
+  task automatic set_read_latency(input int low, input int high);
+    mesh.read_latency_min = low;
+    mesh.read_latency_max = high;
+  endtask
+
+  // Ready after reset
+  task automatic wait_ready_after_reset(output int waited);
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      waited++;
+      if (core_req_ready) begin
+        break;
+      end
+      if (waited > 80) begin
+        fail("reset: core_req_ready not high 80 cycles after rst_n rose");
+        break;
+      end
+    end
+  endtask
+
+  // Core domain reset
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core.reset_state();
+    forget_core_state();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Quiet slice
+  bit settle_pending = 1'b0;
+  int settle_limit   = 20000;
+
+  task automatic settle(input int limit = 20000);
+    wait (!settle_pending);
+    settle_limit   = limit;
+    settle_pending = 1'b1;
+    wait (!settle_pending);
+  endtask
+
+  always begin
+    int waited;
+    wait (settle_pending);
+    core.drain(settle_limit);
+    waited = 0;
+    while (!mesh.idle() || protocol.rsp_owed != 0 || protocol.din_owed != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > settle_limit) begin
+        fail($sformatf("settle: mesh busy %0d, response credits owed %0d, data-in credits owed %0d",
+                       !mesh.idle(), protocol.rsp_owed, protocol.din_owed));
+        break;
+      end
+    end
+    cycles(30);
+    settle_pending = 1'b0;
+  end
+
+  task automatic final_checks();
+    logic [31:0] value;
+    mesh.release_credits();
+    settle();
+    if (protocol.req_credits != 4 || protocol.dout_credits != 4) begin
+      fail($sformatf("final: slice holds %0d request and %0d data-out credits, expected 4 and 4",
+                     protocol.req_credits, protocol.dout_credits));
+    end
+    if (mesh.rsp_credits != 4 || mesh.din_credits != 4) begin
+      fail($sformatf("final: mesh stop holds %0d response and %0d data-in credits, expected 4 and 4",
+                     mesh.rsp_credits, mesh.din_credits));
+    end
+    if (fail_budget_total() != 0) begin
+      fail($sformatf("final: %0d failed mesh reads never answered with core_rsp_err", fail_budget_total()));
+    end
+    if (l2c_fault_pkg::armed) begin
+      fail($sformatf("final: no macro claimed the fault for %s", l2c_fault_pkg::target));
+    end
+    reg_read(REG_OCCUPANCY, value);
+    if (value != 32'h0) begin
+      fail($sformatf("final: OCCUPANCY reads %h on an idle slice", value));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Line sets
+  // ------------------------------------------------------------------------
+
+  // Hot lines
+  function automatic line_addr_t hot_line(input int index, input int sets, input int base_tag);
+    return make_addr(index % 4, (index / 4) % sets, base_tag + index / (4 * sets));
+  endfunction
+
+  task automatic warm(ref line_addr_t lines [$]);
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+  endtask
+
+  // Dirty set
+  task automatic fill_dirty(input int bank, input int set, input int base_tag, ref line_addr_t lines [$]);
+    lines.delete();
+    for (int way = 0; way < 8; way++) begin
+      lines.push_back(make_addr(bank, set, base_tag + way));
+      core.writeback(lines[way], random_line(), int'(random_below(2)));
+    end
+    core.wait_accepted();
+  endtask
+
+  // Parked requests to one set replay in any order, so line i reaches way i
+  // only when each write-back finishes before the next
+  task automatic fill_dirty_in_order(input int bank, input int set, input int base_tag, ref line_addr_t lines [$]);
+    lines.delete();
+    for (int way = 0; way < 8; way++) begin
+      lines.push_back(make_addr(bank, set, base_tag + way));
+      core.writeback(lines[way], random_line());
+      core.wait_accepted();
+      cycles(20);
+    end
+  endtask
+
+  function automatic int count_in(ref line_addr_t log [$], input line_addr_t addr, input int from);
+    int count;
+    count = 0;
+    for (int i = from; i < log.size(); i++) begin
+      count += int'(log[i] == addr);
+    end
+    return count;
+  endfunction
+
+  // Random mix
+  task automatic random_traffic(input int operations, input int bank_mask, input int set_base,
+                                input int sets, input int tags, input int writeback_percent);
+    for (int i = 0; i < operations; i++) begin
+      int bank;
+      line_addr_t addr;
+      do begin
+        bank = int'(random_below(4));
+      end while (((bank_mask >> bank) & 1) == 0);
+      addr = make_addr(bank, set_base + int'(random_below(sets)), 32'h40 + random_below(tags));
+      if (random_below(100) < writeback_percent) begin
+        core.writeback(addr, random_line(), random_below(4) == 0 ? int'(random_below(3)) : 0);
+      end
+      else begin
+        core.read(addr);
+      end
+      if (random_below(8) == 0) begin
+        core.read(addr);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    line_addr_t hot [$];
+    longint     first;
+    longint     last;
+    int         reads_before;
+    int         lines;
+    real        per_line;
+
+    set_read_latency(20, 40);
+    for (int i = 0; i < 256; i++) begin
+      hot.push_back(hot_line(i, 16, 32'h100));
+    end
+    warm(hot);
+    cycles(20);
+
+    // Sustained hits
+    lines        = 1024;
+    reads_before = mesh.read_requests;
+    core.completions.delete();
+    for (int i = 0; i < lines; i++) begin
+      core.read(hot[i % 256]);
+    end
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail($sformatf("workload: %0d hits of resident lines went to the mesh", mesh.read_requests - reads_before));
+    end
+    if (core.completions.size() != lines) begin
+      fail($sformatf("workload: %0d of %0d reads answered", core.completions.size(), lines));
+    end
+    first = core.completions[0].beat0_cycle;
+    last  = core.completions[core.completions.size() - 1].beat0_cycle;
+    per_line = real'(last - first) / real'(lines - 1);
+    $display("FIGURE hit_cycles_per_line %0.3f", per_line);
+
+    // Mixed traffic for activity
+    core.bubble_percent = 10;
+    for (int i = 0; i < 2000; i++) begin
+      int choice;
+      choice = int'(random_below(100));
+      if (choice < 70) begin
+        core.read(hot[random_below(256)]);
+      end
+      else if (choice < 80) begin
+        core.writeback(hot[random_below(256)], random_line());
+      end
+      else if (choice < 92) begin
+        core.read(make_addr(int'(random_below(4)), 16 + int'(random_below(8)), 32'h900 + random_below(12)));
+      end
+      else begin
+        core.writeback(make_addr(int'(random_below(4)), 16 + int'(random_below(8)), 32'h900 + random_below(12)),
+                       random_line());
+      end
+    end
+    core.drain();
+    core.bubble_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic measure_hit(input line_addr_t addr, inout int worst);
+    int latency;
+    settle();
+    core.completions.delete();
+    core.read(addr);
+    core.drain();
+    latency = int'(core.completions[0].beat0_cycle - core.completions[0].accept_cycle);
+    $display("latency: line %h bank %0d, %0d cycles", addr, bank_of(addr), latency);
+    if (latency > 10) begin
+      fail($sformatf("latency: isolated hit to bank %0d took %0d cycles, the limit is 10", bank_of(addr), latency));
+    end
+    if (latency > worst) begin
+      worst = latency;
+    end
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    line_addr_t addr;
+    worst = 0;
+    act_mode = ACT_LOW;
+    set_read_latency(20, 20);
+    for (int bank = 0; bank < 4; bank++) begin
+      addr = make_addr(bank, 7 + bank, 32'h55 + bank);
+      core.read(addr);
+      measure_hit(addr, worst);
+      core.writeback(addr, random_line());
+      measure_hit(addr, worst);
+      core.writeback(make_addr(bank, 20, 32'h77), random_line());
+      measure_hit(make_addr(bank, 20, 32'h77), worst);
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // Run: miss
+  // ==========================================================================
+
+  // Fill and evict
+  task automatic miss_fill_and_evict();
+    line_addr_t lines [$];
+    line_addr_t victim;
+    int reads_before;
+    int writebacks_before;
+    int log_from;
+
+    reads_before      = mesh.read_requests;
+    writebacks_before = mesh.writeback_requests;
+    fill_dirty(1, 5, 32'h200, lines);
+    settle();
+    if (mesh.read_requests != reads_before || mesh.writeback_requests != writebacks_before) begin
+      fail("miss: write-back misses into invalid ways used the mesh");
+    end
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("miss: reads of lines written by write-back misses went to the mesh");
+    end
+
+    // The pseudo-LRU choice is free, but never the line used last
+    core.read(lines[5]);
+    core.drain();
+    log_from = mesh.writeback_log.size();
+    core.read(make_addr(1, 5, 32'h208));
+    settle();
+    if (mesh.writeback_log.size() != log_from + 1) begin
+      fail($sformatf("miss: %0d write-backs for one dirty eviction", mesh.writeback_log.size() - log_from));
+    end
+    else begin
+      victim = mesh.writeback_log[log_from];
+      if (!(victim inside {lines}) || victim == lines[5]) begin
+        fail($sformatf("miss: victim %h is not a line of the set other than the one used last", victim));
+      end
+      if (memory_line(victim) != current_line(victim)) begin
+        fail($sformatf("miss: evicted line %h reached memory with wrong data", victim));
+      end
+    end
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+  endtask
+
+  // DR-3 victim readout
+  task automatic miss_victim_readout();
+    line_addr_t hot [$];
+    line_addr_t lines [$];
+    line_addr_t all_dirty [$];
+    for (int i = 0; i < 48; i++) begin
+      line_addr_t addr;
+      addr = hot_line(i, 12, 32'h600);
+      if (bank_of(addr) != 1) begin
+        hot.push_back(addr);
+      end
+    end
+    warm(hot);
+
+    for (int phase = 0; phase < 12; phase++) begin
+      fill_dirty(1, 6 + phase, 32'h300, lines);
+      foreach (lines[i]) begin
+        all_dirty.push_back(lines[i]);
+      end
+      settle();
+      set_read_latency(12 + phase, 12 + phase);
+      if (phase < 8) begin
+        core.read(make_addr(1, 6 + phase, 32'h308));
+      end
+      else begin
+        core.writeback(make_addr(1, 6 + phase, 32'h308), random_line());
+      end
+      for (int i = 0; i < 80; i++) begin
+        core.read(hot[i % hot.size()]);
+      end
+      core.drain();
+    end
+    settle();
+    set_read_latency(20, 60);
+    foreach (all_dirty[i]) begin
+      core.read(all_dirty[i]);
+    end
+    core.drain();
+  endtask
+
+  // DR-5 paired fills
+  task automatic miss_paired_fills();
+    line_addr_t lines [$];
+    int reads_before;
+    for (int pair = 0; pair < 16; pair++) begin
+      line_addr_t first;
+      line_addr_t second;
+      first  = make_addr(1, 30 + pair, 32'h480);
+      second = make_addr(2, 30 + pair, 32'h480);
+      lines.push_back(first);
+      lines.push_back(second);
+      set_read_latency(30, 30 + int'(random_below(2)));
+      core.read(first);
+      core.read(second);
+      if (pair % 2 == 1) begin
+        core.drain();
+      end
+    end
+    core.drain();
+    settle();
+    reads_before = mesh.read_requests;
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("miss: lines filled in pairs missed again");
+    end
+    set_read_latency(20, 60);
+  endtask
+
+  // Ordering cases
+  task automatic miss_ordering();
+    line_addr_t addr;
+    line_addr_t lines [$];
+    int reads_before;
+    int log_from;
+    line_t data;
+
+    // Two reads
+    addr = make_addr(0, 50, 32'h700);
+    log_from = mesh.read_log.size();
+    core.read(addr);
+    core.read(addr);
+    core.drain();
+    core.read(addr);
+    core.read(addr);
+    core.drain();
+    if (count_in(mesh.read_log, addr, log_from) != 1) begin
+      fail("miss: two reads of one line fetched it twice");
+    end
+
+    // Write-back then read
+    core.writeback(addr, random_line());
+    core.read(addr);
+    addr = make_addr(0, 51, 32'h701);
+    log_from = mesh.read_log.size();
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.drain();
+    if (count_in(mesh.read_log, addr, log_from) != 0) begin
+      fail("miss: a read after a write-back miss went to the mesh");
+    end
+
+    // Read then write-back
+    core.read(addr);
+    core.writeback(addr, random_line());
+    core.read(addr);
+    addr = make_addr(0, 52, 32'h702);
+    set_read_latency(80, 80);
+    core.read(addr);
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.drain();
+    settle();
+    core.read(addr);
+    core.drain();
+
+    // Two write-backs of one line
+    set_read_latency(20, 60);
+    core.writeback(addr, random_line());
+    core.writeback(addr, random_line(), 2);
+    core.read(addr);
+    addr = make_addr(2, 53, 32'h703);
+    core.writeback(addr, random_line());
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.drain();
+
+    // One set back to back
+    for (int i = 0; i < 6; i++) begin
+      core.read(make_addr(3, 54, 32'h710 + i));
+    end
+    core.writeback(make_addr(3, 54, 32'h710), random_line());
+    for (int i = 0; i < 6; i++) begin
+      core.read(make_addr(3, 54, 32'h710 + i));
+    end
+    core.drain();
+
+    // Read behind a miss
+    addr = make_addr(2, 55, 32'h720);
+    set_read_latency(150, 150);
+    log_from = mesh.read_log.size();
+    core.read(addr);
+    cycles(40);
+    core.read(addr);
+    cycles(40);
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.drain();
+    if (count_in(mesh.read_log, addr, log_from) != 1) begin
+      fail("miss: a read of a line with an outstanding miss fetched it again");
+    end
+
+    // Write-back meets fill
+    set_read_latency(40, 40);
+    for (int offset = 34; offset < 50; offset++) begin
+      addr = make_addr(1, 56, 32'h730 + offset);
+      core.read(addr);
+      cycles(offset);
+      data = random_line();
+      core.writeback(addr, data);
+      core.read(addr);
+      core.drain();
+    end
+    settle();
+
+    // Victim then reads
+    set_read_latency(5, 8);
+    for (int round = 0; round < 4; round++) begin
+      fill_dirty(3, 57 + round, 32'h740, lines);
+      settle();
+      if (round % 2 == 0) begin
+        core.read(make_addr(3, 57 + round, 32'h748));
+      end
+      else begin
+        core.writeback(make_addr(3, 57 + round, 32'h748), random_line());
+      end
+      foreach (lines[i]) begin
+        core.read(lines[i]);
+      end
+      core.drain();
+    end
+    set_read_latency(20, 60);
+    settle();
+  endtask
+
+  // DR-6 bank not blocked
+  task automatic miss_mshr_wait();
+    line_addr_t hot [$];
+    line_addr_t addr;
+    int waited;
+    for (int i = 0; i < 16; i++) begin
+      hot.push_back(make_addr(0, 30 + i, 32'h800));
+    end
+    warm(hot);
+    settle();
+    addr = make_addr(0, 60, 32'h801);
+    set_read_latency(700, 700);
+    core.read(addr);
+    cycles(10);
+    core.read(addr);
+    for (int i = 0; i < 48; i++) begin
+      core.read(hot[i % 16]);
+    end
+    core.wait_accepted();
+    waited = 0;
+    while (core.outstanding > 2) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail("miss: hits to a bank held up behind a read waiting on an MSHR");
+        break;
+      end
+    end
+    core.drain();
+    set_read_latency(20, 60);
+  endtask
+
+  // Write-back id wrap
+  task automatic miss_id_wrap();
+    line_addr_t lines [$];
+    int requests_before;
+    settle();
+    requests_before = mesh.writeback_requests;
+    mesh.held_response_id = 0;
+    mesh.held_until = mesh.cycle + 2000;
+    for (int i = 0; i < 41; i++) begin
+      lines.push_back(make_addr(0, 62, 32'h900 + i));
+      core.writeback(lines[i], random_line());
+      cycles(8);
+    end
+    settle();
+    if (mesh.writeback_requests - requests_before != 33) begin
+      fail($sformatf("miss: %0d write-backs for 33 dirty evictions", mesh.writeback_requests - requests_before));
+    end
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+    mesh.held_response_id = -1;
+  endtask
+
+  task automatic test_miss();
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 60);
+    miss_fill_and_evict();
+    miss_victim_readout();
+    miss_paired_fills();
+    miss_ordering();
+    miss_mshr_wait();
+    miss_id_wrap();
+    mesh.credit_delay_max = 10;
+    core.bubble_percent = 20;
+    random_traffic(1500, 4'hF, 0, 2, 12, 40);
+    core.drain();
+    core.bubble_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: credits
+  // ==========================================================================
+
+  task automatic credits_request();
+    int reads_before;
+    mesh.hold_req_credits = 1'b1;
+    reads_before = mesh.read_requests;
+    for (int i = 0; i < 10; i++) begin
+      core.read(make_addr(i % 4, 40 + i, 32'hA00));
+    end
+    cycles(300);
+    if (mesh.read_requests - reads_before != 4) begin
+      fail($sformatf("credits: %0d mesh reads with four request credits and none returned",
+                     mesh.read_requests - reads_before));
+    end
+    mesh.release_credits();
+    core.drain();
+    settle();
+  endtask
+
+  // DR-4 victim without credit
+  task automatic credits_data_out();
+    line_addr_t lines [$];
+    line_addr_t dirty [$];
+    int beats_before;
+    for (int set = 40; set < 43; set++) begin
+      fill_dirty(2, set, 32'hB00, lines);
+      foreach (lines[i]) begin
+        dirty.push_back(lines[i]);
+      end
+    end
+    settle();
+    mesh.hold_dout_credits = 1'b1;
+    beats_before = mesh.dout_beats;
+    core.read(make_addr(2, 40, 32'hB08));
+    core.read(make_addr(2, 41, 32'hB08));
+    core.drain();
+    cycles(50);
+    core.writeback(make_addr(2, 42, 32'hB08), random_line());
+    core.wait_accepted();
+    cycles(300);
+    if (mesh.dout_beats - beats_before != 4) begin
+      fail($sformatf("credits: %0d data-out beats with four data-out credits and none returned",
+                     mesh.dout_beats - beats_before));
+    end
+    mesh.release_credits();
+    settle();
+    foreach (dirty[i]) begin
+      core.read(dirty[i]);
+    end
+    core.read(make_addr(2, 42, 32'hB08));
+    core.drain();
+  endtask
+
+  // DR-9 buffer full
+  task automatic credits_full();
+    logic [31:0] value;
+    int waited;
+    set_read_latency(2500, 2500);
+    for (int i = 0; i < 32; i++) begin
+      core.read(make_addr(i % 4, i / 4, 32'hC00));
+    end
+    cycles(200);
+    reg_read(REG_OCCUPANCY, value);
+    if (int'(value[5:0]) != mshr_entries) begin
+      fail($sformatf("credits: OCCUPANCY %h with %0d misses outstanding, expected %0d MSHRs busy",
+                     value, 32, mshr_entries));
+    end
+    for (int i = 0; i < 30; i++) begin
+      core.read(make_addr(i % 4, 8 + i / 4, 32'hC01));
+    end
+
+    // Parked write-backs
+    for (int i = 0; i < 4; i++) begin
+      core.writeback(make_addr(i % 4, i / 4, 32'hC00), random_line());
+    end
+    waited = 0;
+    while (core.ready_low_run < 50) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600) begin
+        fail("credits: core_req_ready stayed high with the delayed-access buffer full");
+        break;
+      end
+    end
+    reg_read(REG_OCCUPANCY, value);
+    if (int'(value[5:0]) != mshr_entries || value[13:8] != 6'd32) begin
+      fail($sformatf("credits: OCCUPANCY %h with the buffer full, expected 32 entries and %0d MSHRs",
+                     value, mshr_entries));
+    end
+    core.drain();
+    set_read_latency(20, 60);
+    settle();
+  endtask
+
+  // Parked read order
+  task automatic credits_parked_order();
+    line_addr_t addr;
+    int log_from;
+    set_read_latency(600, 600);
+    for (int i = 0; i < 32; i++) begin
+      core.read(make_addr(1 + i % 3, 40 + i / 3, 32'hC80));
+    end
+    cycles(40);
+    addr = make_addr(0, 0, 32'hC81);
+    log_from = mesh.read_log.size();
+    core.read(addr);
+    core.writeback(addr, random_line());
+    core.drain();
+    settle();
+    if (count_in(mesh.read_log, addr, log_from) != 1) begin
+      fail("credits: a read parked with every MSHR busy was served without its mesh read");
+    end
+    set_read_latency(20, 60);
+    core.read(addr);
+    core.drain();
+  endtask
+
+  task automatic test_credits();
+    logic [31:0] value;
+    act_mode = ACT_RANDOM;
+    reg_read(REG_ID, value);
+    mshr_entries = int'(value[7:0]);
+    set_read_latency(20, 60);
+    credits_request();
+    credits_data_out();
+    credits_full();
+    credits_parked_order();
+
+    // Slow credit returns under traffic
+    mesh.credit_delay_min = 5;
+    mesh.credit_delay_max = 40;
+    random_traffic(800, 4'hF, 0, 2, 12, 50);
+    core.drain();
+    mesh.credit_delay_min = 1;
+    mesh.credit_delay_max = 4;
+  endtask
+
+  // ==========================================================================
+  // Run: sleep_idle
+  // ==========================================================================
+
+  task automatic expect_bank_states(input logic [31:0] expected, input string what);
+    reg_expect(REG_BANK_STATE, expected, what);
+  endtask
+
+  task automatic expect_no_standby(input string what);
+    logic [31:0] value;
+    reg_read(REG_BANK_STATE, value);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_state(value, bank) == STATE_STANDBY || bank_state(value, bank) == 3) begin
+        fail($sformatf("%s: BANK_STATE %h, bank %0d not awake", what, value, bank));
+      end
+    end
+  endtask
+
+  task automatic wait_until(input longint target_cycle);
+    while (cycle < target_cycle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_sleep_idle();
+    line_addr_t hot [$];
+    line_addr_t addr;
+    logic [31:0] value;
+    longint start;
+    int reads_before;
+    int waited;
+
+    act_mode = ACT_LOW;
+    set_read_latency(20, 20);
+    for (int i = 0; i < 32; i++) begin
+      hot.push_back(hot_line(i, 8, 32'hD00));
+    end
+    warm(hot);
+    settle();
+    reg_write(REG_QUIET_CYCLES, 16);
+    reg_write(REG_MISS_LATENCY, 400);
+    reg_write(REG_WAKE_DELAY, 4);
+    reg_write(REG_MODE, 1);
+    expect_bank_states(32'h0, "idle-time mode, no miss waiting");
+    clear_counters();
+
+    // Age wake (DR-2)
+    set_read_latency(1000, 1000);
+    start = cycle;
+    core.read(make_addr(0, 20, 32'hD10));
+    cycles(120);
+    expect_bank_states(32'h55, "idle-time mode, miss waiting and quiet");
+    wait_until(start + 440);
+    expect_bank_states(32'h0, "idle-time mode, oldest miss past MISS_LATENCY - WAKE_DELAY");
+    while (cycle < start + 900) begin
+      expect_no_standby("idle-time mode, aged miss still waiting");
+      cycles(60);
+    end
+    core.drain();
+    reg_read(REG_STANDBY_COUNT, value);
+    if (value < 300 || value > 420) begin
+      fail($sformatf("idle-time mode: STANDBY_COUNT %0d for about 390 cycles asleep", value));
+    end
+
+    // Fill wake
+    reg_write(REG_MISS_LATENCY, 3000);
+    set_read_latency(300, 300);
+    addr = make_addr(1, 21, 32'hD11);
+    core.read(addr);
+    cycles(120);
+    expect_bank_states(32'h55, "idle-time mode, second miss waiting");
+    core.drain();
+    cycles(60);
+    expect_bank_states(32'h0, "idle-time mode, no miss waiting after the fill");
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("idle-time mode: the fill was not written while the banks slept");
+    end
+
+    // Buffer level wake
+    set_read_latency(2500, 2500);
+    core.read(make_addr(2, 22, 32'hD12));
+    cycles(120);
+    expect_bank_states(32'h55, "idle-time mode, third miss waiting");
+    for (int i = 0; i < 24; i++) begin
+      core.read(hot[i]);
+    end
+    core.wait_accepted();
+    waited = 0;
+    while (core.outstanding > 1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600) begin
+        reg_read(REG_BANK_STATE, value);
+        fail($sformatf("idle-time mode: %0d of 24 parked requests unanswered 600 cycles after the banks woke (BANK_STATE %h)",
+                       core.outstanding - 1, value));
+        break;
+      end
+    end
+    core.drain();
+
+    // Failed read wake
+    reg_write(REG_MESH_ERRORS, 0);
+    set_read_latency(500, 500);
+    addr = make_addr(3, 23, 32'hD13);
+    mesh.fail_reads[addr] = 1;
+    core.read(addr);
+    cycles(120);
+    expect_bank_states(32'h55, "idle-time mode, failing miss waiting");
+    core.drain();
+    cycles(50);
+    expect_bank_states(32'h0, "idle-time mode, failed read answered");
+    reg_expect(REG_MESH_ERRORS, 32'h1, "idle-time mode, one failed read");
+
+    // Activity keeps the banks awake
+    reg_write(REG_STANDBY_COUNT, 0);
+    set_read_latency(600, 600);
+    act_mode = ACT_ISSUE_8;
+    core.read(make_addr(0, 24, 32'hD14));
+    cycles(200);
+    expect_bank_states(32'h0, "idle-time mode, act_issue every eighth cycle");
+    core.drain();
+    act_mode = ACT_EXEC_8;
+    core.read(make_addr(1, 24, 32'hD14));
+    cycles(200);
+    expect_bank_states(32'h0, "idle-time mode, act_exec every eighth cycle");
+    core.drain();
+    reg_expect(REG_STANDBY_COUNT, 32'h0, "idle-time mode, never quiet");
+    act_mode = ACT_LOW;
+
+    // MODE write wake
+    reg_write(REG_QUIET_CYCLES, 400);
+    reg_write(REG_MISS_LATENCY, 5000);
+    set_read_latency(3000, 3000);
+    core.read(make_addr(2, 25, 32'hD15));
+    cycles(600);
+    expect_bank_states(32'h55, "idle-time mode, long quiet count");
+    reg_write(REG_MODE, 1);
+    expect_bank_states(32'h0, "idle-time mode, after a MODE write");
+    cycles(600);
+    expect_bank_states(32'h55, "idle-time mode, quiet again");
+    reg_write(REG_MODE, 0);
+    expect_bank_states(32'h0, "mode off");
+    cycles(500);
+    expect_bank_states(32'h0, "mode off, later");
+    core.drain();
+
+    // DR-2 case
+    reg_write(REG_QUIET_CYCLES, 16);
+    reg_write(REG_MISS_LATENCY, 200);
+    reg_write(REG_WAKE_DELAY, 2);
+    reg_write(REG_MODE, 1);
+    cycles(50);
+    set_read_latency(230, 230);
+    addr = make_addr(3, 26, 32'hD16);
+    start = cycle;
+    core.read(addr);
+    wait_until(start + 205);
+    expect_no_standby("idle-time mode, miss aged before its fill");
+    core.drain();
+    cycles(20);
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("idle-time mode: the fill after an age wake was not written");
+    end
+    expect_bank_states(32'h0, "idle-time mode, nothing outstanding");
+    set_read_latency(20, 60);
+
+    // Traffic in idle-time mode
+    act_mode = ACT_RANDOM;
+    random_traffic(600, 4'hF, 30, 2, 12, 40);
+    core.drain();
+    reg_write(REG_MODE, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: sleep_standby
+  // ==========================================================================
+
+  task automatic test_sleep_standby();
+    line_addr_t hot [$];
+    line_addr_t addr;
+    logic [31:0] value;
+    longint write_start;
+    longint write_end;
+    int latency;
+    int worst;
+    int reads_before;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 20);
+    for (int i = 0; i < 32; i++) begin
+      hot.push_back(hot_line(i, 8, 32'hE00));
+    end
+    warm(hot);
+    settle();
+    reg_write(REG_AWAKE_WINDOW, 16);
+    reg_write(REG_WAKE_DELAY, 2);
+    reg_write(REG_MODE, 2);
+    cycles(100);
+    expect_bank_states(32'h55, "standby mode, idle");
+
+    // STANDBY_COUNT against the clock
+    reg_write(REG_STANDBY_COUNT, 0);
+    write_start = regs.last_start_cycle;
+    write_end   = regs.last_end_cycle;
+    cycles(1000);
+    reg_read(REG_STANDBY_COUNT, value);
+    if (longint'(value) < regs.last_start_cycle - write_end - 8
+        || longint'(value) > regs.last_end_cycle - write_start + 8) begin
+      fail($sformatf("standby mode: STANDBY_COUNT %0d, expected %0d to %0d", value,
+                     regs.last_start_cycle - write_end - 8, regs.last_end_cycle - write_start + 8));
+    end
+
+    // Wake delay
+    reg_write(REG_WAKE_DELAY, 40);
+    cycles(100);
+    core.completions.delete();
+    core.read(hot[2]);
+    core.drain();
+    latency = int'(core.completions[0].beat0_cycle - core.completions[0].accept_cycle);
+    if (latency < 49 || latency > 120) begin
+      fail($sformatf("standby mode: read of a sleeping bank took %0d cycles with WAKE_DELAY 40", latency));
+    end
+
+    // WAKING seen in BANK_STATE
+    reg_write(REG_WAKE_DELAY, 255);
+    cycles(100);
+    core.read(hot[3]);
+    core.wait_accepted();
+    expect_bank_states(32'h95, "standby mode, bank 3 waking for 255 cycles");
+    core.drain();
+    reg_write(REG_WAKE_DELAY, 2);
+
+    // One busy bank stays awake
+    cycles(100);
+    fork
+      begin
+        for (int i = 0; i < 40; i++) begin
+          core.read(hot[4 * (i % 8)]);
+          cycles(8);
+        end
+      end
+      begin
+        cycles(100);
+        expect_bank_states(32'h54, "standby mode, bank 0 read every eighth cycle");
+      end
+    join
+    core.drain();
+
+    // DR-1: a request arriving as its bank enters STANDBY. A hit must wake
+    // the bank in the cycle after it is parked, so its latency is bounded.
+    worst = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int delay = 6; delay < 32; delay++) begin
+        core.read(hot[2]);
+        core.drain();
+        cycles(delay);
+        core.completions.delete();
+        case (variant)
+          0: core.read(hot[6]);
+          1: core.writeback(hot[6], random_line());
+          default: core.read(make_addr(2, 40 + delay, 32'hE10 + variant));
+        endcase
+        core.read(hot[6]);
+        core.drain(400);
+        foreach (core.completions[i]) begin
+          latency = int'(core.completions[i].beat0_cycle - core.completions[i].accept_cycle);
+          if (latency > 150) begin
+            fail($sformatf("standby mode: request %0d cycles after the last access took %0d cycles", delay, latency));
+          end
+        end
+        if (variant == 0) begin
+          latency = int'(core.completions[0].beat0_cycle - core.completions[0].accept_cycle);
+          if (latency > worst) begin
+            worst = latency;
+          end
+        end
+      end
+    end
+    $display("standby mode: slowest hit across the window's end, %0d cycles", worst);
+    if (worst > 9 + 2 * 2 + 6) begin
+      fail($sformatf("standby mode: a hit across the window's end took %0d cycles with WAKE_DELAY 2", worst));
+    end
+
+    // Fill while asleep
+    set_read_latency(200, 200);
+    addr = make_addr(1, 50, 32'hE20);
+    core.read(addr);
+    cycles(100);
+    expect_bank_states(32'h55, "standby mode, fill outstanding");
+    core.drain();
+    settle();
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("standby mode: the fill for a sleeping bank was not written");
+    end
+    set_read_latency(20, 60);
+
+    // A read parked on a fill wakes its bank
+    set_read_latency(400, 400);
+    addr = make_addr(3, 51, 32'hE21);
+    core.read(addr);
+    cycles(100);
+    expect_bank_states(32'h55, "standby mode, second fill outstanding");
+    core.read(addr);
+    core.wait_accepted();
+    reg_read(REG_BANK_STATE, value);
+    if (bank_state(value, 3) == STATE_STANDBY) begin
+      fail($sformatf("standby mode: BANK_STATE %h with a read parked for bank 3", value));
+    end
+    core.drain();
+    set_read_latency(20, 60);
+
+    // MODE write wake
+    cycles(100);
+    expect_bank_states(32'h55, "standby mode, idle again");
+    reg_write(REG_AWAKE_WINDOW, 3000);
+    reg_write(REG_MODE, 2);
+    expect_bank_states(32'h0, "standby mode, after a MODE write");
+    reg_write(REG_AWAKE_WINDOW, 16);
+    reg_write(REG_MODE, 2);
+    cycles(100);
+    expect_bank_states(32'h55, "standby mode, window 16 again");
+
+    // MODE writes mid-traffic
+    fork
+      begin
+        random_traffic(900, 4'hF, 10, 3, 12, 40);
+        core.drain();
+      end
+      begin
+        logic [1:0] modes [8] = '{2'd2, 2'd1, 2'd0, 2'd3, 2'd2, 2'd1, 2'd2, 2'd0};
+        for (int i = 0; i < 8; i++) begin
+          cycles(int'(random_range(50, 250)));
+          reg_write(REG_MODE, {30'h0, modes[i]});
+          reg_expect(REG_MODE, modes[i] == 2'd3 ? 32'h0 : {30'h0, modes[i]}, "MODE write mid-traffic");
+          reg_read(REG_BANK_STATE, value);
+          for (int bank = 0; bank < 4; bank++) begin
+            if (bank_state(value, bank) == 3) begin
+              fail($sformatf("standby mode: BANK_STATE %h holds an unused state", value));
+            end
+          end
+        end
+      end
+    join
+    reg_write(REG_MODE, 0);
+    expect_bank_states(32'h0, "mode off after traffic");
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  // Data macro fault
+  task automatic flip_data(input int bank, input int set, input int way, input int quarter, input logic [127:0] mask);
+    int claims;
+    claims = l2c_fault_pkg::claims;
+    @(negedge clk);
+    l2c_fault_pkg::arm($sformatf("u_bank%0d.u_data%0d.u_macro", bank, (way / 4) * 4 + quarter),
+                       set * 4 + way % 4, 256'(mask));
+    cycles(2);
+    if (l2c_fault_pkg::claims == claims) begin
+      fail($sformatf("errors: no macro took the fault for u_bank%0d.u_data%0d", bank, (way / 4) * 4 + quarter));
+      l2c_fault_pkg::armed = 1'b0;
+    end
+  endtask
+
+  // Check macro fault
+  task automatic flip_check(input int bank, input int set, input int way, input int quarter, input logic [31:0] mask);
+    int claims;
+    claims = l2c_fault_pkg::claims;
+    @(negedge clk);
+    l2c_fault_pkg::arm($sformatf("u_bank%0d.u_check%0d.u_macro", bank, ((way / 4) * 4 + quarter) / 2),
+                       set * 4 + way % 4, 256'(mask));
+    cycles(2);
+    if (l2c_fault_pkg::claims == claims) begin
+      fail($sformatf("errors: no macro took the fault for u_bank%0d check macro", bank));
+      l2c_fault_pkg::armed = 1'b0;
+    end
+  endtask
+
+  // Tag macro fault
+  task automatic flip_tag(input int bank, input int set, input int way, input logic [63:0] mask);
+    int claims;
+    claims = l2c_fault_pkg::claims;
+    @(negedge clk);
+    l2c_fault_pkg::arm($sformatf("u_bank%0d.u_tag%0d.u_macro", bank, way / 4), set,
+                       256'(mask) << (64 * (way % 4)));
+    cycles(2);
+    if (l2c_fault_pkg::claims == claims) begin
+      fail($sformatf("errors: no macro took the fault for u_bank%0d.u_tag%0d", bank, way / 4));
+      l2c_fault_pkg::armed = 1'b0;
+    end
+  endtask
+
+  task automatic test_errors();
+    line_addr_t lines [$];
+    line_addr_t clean [$];
+    line_addr_t addr;
+    int reads_before;
+    int beats_before;
+    int log_from;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 40);
+
+    // Dirty and clean sets
+    fill_dirty_in_order(1, 10, 32'hF00, lines);
+    for (int i = 0; i < 4; i++) begin
+      clean.push_back(make_addr(2, 11, 32'hF10 + i));
+      core.read(clean[i]);
+      core.drain();
+    end
+    settle();
+    clear_counters();
+
+    // Data single errors
+    flip_data(1, 10, 1, 0, 128'h8);
+    core.read(lines[1]);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0000_0001, "data single error, beat 0");
+    reg_write(REG_DATA_ERRORS, 0);
+    flip_data(1, 10, 0, 3, 128'h1 << 70);
+    core.read(lines[0]);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0000_0001, "data single error, beat 1");
+    reg_write(REG_DATA_ERRORS, 0);
+    flip_check(1, 10, 4, 0, 32'h1);
+    core.read(lines[4]);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0000_0001, "check-bit single error");
+    reg_write(REG_DATA_ERRORS, 0);
+
+    // Data double errors
+    flip_data(1, 10, 2, 0, 128'h3);
+    core.read(lines[2], POLICY_ERR_BEAT0);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0001_0000, "data double error, beat 0");
+    reg_write(REG_DATA_ERRORS, 0);
+    flip_data(2, 11, 1, 2, 128'hC00);
+    core.read(clean[1], POLICY_ERR_BEAT1);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0001_0000, "data double error, beat 1");
+    core.writeback(clean[1], random_line());
+    core.read(clean[1]);
+    core.drain();
+
+    // A dirty line with a double error leaves marked with mesh_dout_err.
+    // Every way gets one, because the pseudo-LRU choice is free.
+    for (int way = 0; way < 8; way++) begin
+      if (way != 2) begin
+        flip_data(1, 10, way, 0, 128'h3 << 64);
+      end
+    end
+    beats_before = mesh.dout_err_beats;
+    log_from = mesh.writeback_log.size();
+    core.read(make_addr(1, 10, 32'hF08));
+    settle();
+    if (mesh.writeback_log.size() != log_from + 1) begin
+      fail($sformatf("errors: %0d write-backs for one dirty eviction", mesh.writeback_log.size() - log_from));
+    end
+    if (mesh.dout_err_beats - beats_before != 1) begin
+      fail($sformatf("errors: %0d data-out beats marked for one double error", mesh.dout_err_beats - beats_before));
+    end
+    foreach (lines[i]) begin
+      if (mesh.writeback_log.size() > log_from && lines[i] == mesh.writeback_log[log_from]) begin
+        core.read(lines[i]);
+      end
+      else begin
+        core.read(lines[i], POLICY_ERR_BEAT0);
+      end
+      core.drain();
+      core.writeback(lines[i], random_line());
+      core.read(lines[i]);
+      core.drain();
+    end
+    settle();
+    clear_counters();
+
+    // DR-7 tag single error
+    fill_dirty_in_order(1, 12, 32'hF20, lines);
+    settle();
+    reg_write(REG_HIT_COUNT, 0);
+    flip_tag(1, 12, 5, 64'h1);
+    reads_before = mesh.read_requests;
+    core.read(lines[5]);
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("errors: a single tag error gave a false miss");
+    end
+    reg_expect(REG_TAG_ERRORS, 32'h0000_0001, "tag single error");
+    reg_expect(REG_HIT_COUNT, 32'h1, "hit replayed after a tag correction");
+    reg_write(REG_TAG_ERRORS, 0);
+
+    // Single error, other way
+    flip_tag(1, 12, 6, 64'h8);
+    core.read(lines[7]);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0000_0001, "tag single error in another way");
+    reg_write(REG_TAG_ERRORS, 0);
+    core.read(lines[6]);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0000_0000, "tag corrected in the array");
+    if (mesh.read_requests != reads_before) begin
+      fail("errors: a corrected tag gave a false miss");
+    end
+
+    // Tag double error
+    log_from = mesh.writeback_log.size();
+    flip_tag(1, 12, 7, 64'h3);
+    core.read(lines[7], POLICY_ERR_BOTH);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "tag double error");
+    reg_write(REG_TAG_ERRORS, 0);
+    shadow.delete(lines[7]);
+    core.read(lines[7]);
+    core.drain();
+
+    // Double error, other line
+    flip_tag(1, 12, 3, 64'h6);
+    core.read(lines[0], POLICY_ERR_BOTH);
+    core.drain();
+    shadow.delete(lines[3]);
+    core.read(lines[0]);
+    core.read(lines[3]);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "tag double error met by another line");
+    reg_write(REG_TAG_ERRORS, 0);
+
+    // Double error, write-back
+    flip_tag(1, 12, 4, 64'h3);
+    core.writeback(lines[4], random_line());
+    core.read(lines[4]);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "tag double error met by a write-back");
+    reg_write(REG_TAG_ERRORS, 0);
+
+    // Double error, fill
+    set_read_latency(200, 200);
+    addr = make_addr(1, 12, 32'hF30);
+    core.read(addr);
+    cycles(60);
+    flip_tag(1, 12, 1, 64'h5);
+    core.drain();
+    shadow.delete(lines[1]);
+    settle();
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("errors: the fill that met a tag double error was not written");
+    end
+    set_read_latency(20, 40);
+    core.read(lines[1]);
+    core.drain();
+    settle();
+    for (int i = log_from; i < mesh.writeback_log.size(); i++) begin
+      if (mesh.writeback_log[i] == lines[7] || mesh.writeback_log[i] == lines[3] || mesh.writeback_log[i] == lines[1]) begin
+        fail($sformatf("errors: line %h, lost to a tag double error, was written back", mesh.writeback_log[i]));
+      end
+    end
+
+    // Replay order
+    fill_dirty_in_order(0, 0, 32'hF38, lines);
+    settle();
+    reg_write(REG_TAG_ERRORS, 0);
+    flip_tag(0, 0, 0, 64'h10);
+    core.read(lines[0]);
+    core.writeback(lines[0], random_line());
+    core.drain();
+    cycles(30);
+    core.read(lines[0]);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0000_0001, "tag single error met by a read with a write-back behind it");
+
+    // Failed mesh read
+    reg_write(REG_MESH_ERRORS, 0);
+    addr = make_addr(0, 13, 32'hF40);
+    mesh.fail_reads[addr] = 1;
+    set_read_latency(60, 60);
+    log_from = mesh.read_log.size();
+    core.read(addr);
+    cycles(5);
+    core.read(addr);
+    core.drain();
+    if (count_in(mesh.read_log, addr, log_from) != 2) begin
+      fail($sformatf("errors: %0d mesh reads for a failed read and its parked read", count_in(mesh.read_log, addr, log_from)));
+    end
+    reg_expect(REG_MESH_ERRORS, 32'h0000_0001, "failed mesh read");
+
+    // Failed write-back
+    reg_write(REG_MESH_ERRORS, 0);
+    fill_dirty_in_order(3, 14, 32'hF50, lines);
+    settle();
+    mesh.fail_next_writebacks = 1;
+    core.read(make_addr(3, 14, 32'hF58));
+    settle();
+    reg_expect(REG_MESH_ERRORS, 32'h0001_0000, "failed write-back");
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic check_reset_values(input string what);
+    logic [31:0] value;
+    for (int addr = 0; addr < 64; addr++) begin
+      logic [31:0] expected;
+      case (6'(addr))
+        REG_QUIET_CYCLES: expected = 32'd16;
+        REG_MISS_LATENCY: expected = 32'd200;
+        REG_WAKE_DELAY:   expected = 32'd2;
+        REG_AWAKE_WINDOW: expected = 32'd16;
+        default:          expected = 32'd0;
+      endcase
+      reg_read(6'(addr), value);
+      if (6'(addr) == REG_ID) begin
+        expected = ID_VALUE;
+      end
+      if (value != expected) begin
+        fail($sformatf("%s: address %h reads %h, expected %h", what, addr, value, expected));
+      end
+    end
+  endtask
+
+  task automatic check_write(input logic [5:0] addr, input logic [31:0] written, input logic [31:0] expected);
+    reg_write(addr, written);
+    reg_expect(addr, expected, $sformatf("write of %h", written));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] id;
+    line_addr_t addr;
+
+    act_mode = ACT_RANDOM;
+    check_reset_values("reset value");
+    reg_read(REG_ID, id);
+
+    // Read-write fields
+    check_write(REG_MODE, 32'h1, 32'h1);
+    check_write(REG_MODE, 32'hFFFF_FFFE, 32'h2);
+    check_write(REG_MODE, 32'h3, 32'h0);
+    check_write(REG_MODE, 32'hFFFF_FFFF, 32'h0);
+    check_write(REG_MODE, 32'h0000_0005, 32'h1);
+    check_write(REG_MODE, 32'h0, 32'h0);
+    check_write(REG_QUIET_CYCLES, 32'hFFFF_1234, 32'h1234);
+    check_write(REG_QUIET_CYCLES, 32'h0000_FFFF, 32'hFFFF);
+    check_write(REG_MISS_LATENCY, 32'hABCD_5678, 32'h5678);
+    check_write(REG_WAKE_DELAY, 32'h0, 32'h1);
+    check_write(REG_WAKE_DELAY, 32'h0000_01FF, 32'hFF);
+    check_write(REG_WAKE_DELAY, 32'h0000_0100, 32'h1);
+    check_write(REG_WAKE_DELAY, 32'h0000_0007, 32'h7);
+    check_write(REG_AWAKE_WINDOW, 32'h1234_5678, 32'h5678);
+
+    // Read-only registers ignore writes
+    check_write(REG_BANK_STATE, 32'hFFFF_FFFF, 32'h0);
+    check_write(REG_OCCUPANCY, 32'hFFFF_FFFF, 32'h0);
+    check_write(REG_ID, 32'h0, id);
+
+    // Unlisted addresses
+    for (int a = 16; a < 64; a++) begin
+      reg_write(6'(a), 32'hFFFF_FFFF);
+    end
+    reg_write(6'h0D, 32'hFFFF_FFFF);
+    reg_write(6'h0E, 32'hFFFF_FFFF);
+    reg_write(REG_QUIET_CYCLES, 16);
+    reg_write(REG_MISS_LATENCY, 200);
+    reg_write(REG_WAKE_DELAY, 2);
+    reg_write(REG_AWAKE_WINDOW, 16);
+    reg_write(REG_STANDBY_COUNT, 0);
+    check_reset_values("after writes to unlisted addresses");
+
+    // Hit and miss counts
+    set_read_latency(20, 40);
+    clear_counters();
+    for (int i = 0; i < 8; i++) begin
+      core.read(make_addr(i % 4, 3 + i, 32'h1100));
+    end
+    core.drain();
+    for (int i = 0; i < 8; i++) begin
+      core.read(make_addr(i % 4, 3 + i, 32'h1100));
+    end
+    core.writeback(make_addr(0, 3, 32'h1100), random_line());
+    core.writeback(make_addr(1, 4, 32'h1100), random_line());
+    core.writeback(make_addr(2, 30, 32'h1101), random_line());
+    core.writeback(make_addr(3, 31, 32'h1101), random_line());
+    core.drain();
+    settle();
+    reg_expect(REG_HIT_COUNT, 32'd10, "HIT_COUNT");
+    reg_expect(REG_MISS_COUNT, 32'd10, "MISS_COUNT");
+    check_write(REG_HIT_COUNT, 32'h1234, 32'h0);
+    check_write(REG_MISS_COUNT, 32'hFFFF_FFFF, 32'h0);
+
+    // Parked read count
+    set_read_latency(300, 300);
+    addr = make_addr(2, 40, 32'h1102);
+    core.read(addr);
+    cycles(60);
+    core.read(addr);
+    cycles(120);
+    reg_expect(REG_OCCUPANCY, 32'h0000_0101, "one MSHR busy and one read parked");
+    core.drain();
+    settle();
+    reg_expect(REG_HIT_COUNT, 32'd1, "HIT_COUNT after a parked read");
+    reg_expect(REG_MISS_COUNT, 32'd1, "MISS_COUNT after a parked read");
+    reg_expect(REG_OCCUPANCY, 32'h0, "OCCUPANCY idle");
+
+    // Mesh error counts
+    set_read_latency(20, 40);
+    addr = make_addr(1, 41, 32'h1103);
+    mesh.fail_reads[addr] = 1;
+    core.read(addr);
+    core.drain();
+    reg_expect(REG_MESH_ERRORS, 32'h0000_0001, "MESH_ERRORS after a failed read");
+    check_write(REG_MESH_ERRORS, 32'h5555_5555, 32'h0);
+    check_write(REG_TAG_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    check_write(REG_DATA_ERRORS, 32'hFFFF_FFFF, 32'h0);
+    check_write(REG_STANDBY_COUNT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_ID, id, "ID unchanged");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    line_addr_t dirty [$];
+    line_addr_t first;
+    int offsets [6] = '{0, 7, 8, 9, 12, 40};
+    int waited;
+    int reads_before;
+
+    act_mode = ACT_RANDOM;
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] value;
+      bit ok;
+      bit acknowledged_before;
+      string when;
+      longint reset_cycle;
+      longint release_cycle;
+
+      // Traffic before reset
+      reg_write(REG_QUIET_CYCLES, 77);
+      reg_write(REG_AWAKE_WINDOW, 99);
+      reg_write(REG_MODE, round % 3);
+      set_read_latency(100, 300);
+      dirty.delete();
+      for (int i = 0; i < 12; i++) begin
+        dirty.push_back(make_addr(i % 4, 2 * round + i / 4, 32'h1200 + round));
+        core.writeback(dirty[i], random_line());
+      end
+      random_traffic(60, 4'hF, 20, 2, 12, 40);
+      cycles(40);
+      mesh.hold_req_credits = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        core.read(make_addr(i % 4, 40 + i, 32'h1280 + round));
+      end
+      cycles(100);
+
+      // DR-10 register read
+      acknowledged_before = 1'b0;
+      fork
+        begin
+          regs.timeout_cycles = 200;
+          regs.access(1'b0, REG_QUIET_CYCLES, 32'h0, value, ok);
+          regs.timeout_cycles = 100;
+        end
+        begin
+          while (!reg_req) begin
+            @(posedge clk);
+          end
+          cycles(offsets[round]);
+          acknowledged_before = reg_ack;
+          assert_core_reset();
+          reset_cycle = cycle;
+          first = dirty[round];
+          core.read(first);
+          cycles(300);
+          release_core_reset();
+          release_cycle = cycle;
+          reads_before  = mesh.read_requests;
+          wait_ready_after_reset(waited);
+          $display("reset: core_req_ready %0d cycles after rst_n rose", waited);
+        end
+      join
+      // An access made before the reset keeps its acknowledge and its data,
+      // one not yet made is answered after the reset from reset values
+      when = "after";
+      if (acknowledged_before) begin
+        when = "before";
+      end
+      else if (regs.last_end_cycle < release_cycle) begin
+        when = "during";
+      end
+      $display("reset: register read %0d cycles ahead of rst_n answered %s the reset with %0d", offsets[round],
+               when, value);
+      if (!ok) begin
+        fail("reset: register read in flight across rst_n was dropped");
+      end
+      else if (!acknowledged_before && regs.last_end_cycle < release_cycle) begin
+        if (offsets[round] == 0 || value != 32'd77) begin
+          fail($sformatf("reset: register read answered with %0d during the reset, %0d cycles after its request",
+                         value, offsets[round]));
+        end
+      end
+      else if (!acknowledged_before && value != 32'd16) begin
+        fail($sformatf("reset: register read answered after the reset with %0d, expected the reset value 16", value));
+      end
+
+      // Credits full again
+      for (int i = 0; i < 7; i++) begin
+        core.read(make_addr(i % 4, 50 + i, 32'h1300 + round));
+      end
+      cycles(200);
+      if (mesh.read_requests - reads_before != 4) begin
+        fail($sformatf("reset: %0d mesh reads after rst_n with four request credits and none returned",
+                       mesh.read_requests - reads_before));
+      end
+      mesh.release_credits();
+      core.drain();
+
+      // Lines lost, registers reset
+      foreach (dirty[i]) begin
+        core.read(dirty[i]);
+      end
+      core.drain();
+      reg_expect(REG_QUIET_CYCLES, 32'd16, "QUIET_CYCLES after rst_n");
+      reg_expect(REG_AWAKE_WINDOW, 32'd16, "AWAKE_WINDOW after rst_n");
+      reg_expect(REG_MODE, 32'd0, "MODE after rst_n");
+      settle();
+    end
+
+    // Reset values
+    reg_write(REG_QUIET_CYCLES, 77);
+    reg_write(REG_MISS_LATENCY, 777);
+    reg_write(REG_WAKE_DELAY, 7);
+    reg_write(REG_AWAKE_WINDOW, 99);
+    reg_write(REG_MODE, 2);
+    cycles(200);
+    assert_core_reset();
+    cycles(50);
+    release_core_reset();
+    wait_ready_after_reset(waited);
+    check_reset_values("after rst_n");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_reg
+  // ==========================================================================
+
+  task automatic test_reset_reg();
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 120);
+    reg_write(REG_QUIET_CYCLES, 55);
+    reg_write(REG_MISS_LATENCY, 555);
+    reg_write(REG_WAKE_DELAY, 5);
+    reg_write(REG_AWAKE_WINDOW, 50);
+    reg_write(REG_MODE, 2);
+
+    fork
+      begin
+        random_traffic(1500, 4'hF, 0, 3, 12, 40);
+        core.drain();
+      end
+      begin
+        for (int round = 0; round < 6; round++) begin
+          logic [31:0] value;
+          bit ok;
+
+          // Request in flight
+          fork
+            begin
+              if (round % 2 == 0) begin
+                regs.access(1'b0, REG_MISS_LATENCY, 32'h0, value, ok);
+              end
+              else begin
+                regs.access(1'b1, REG_AWAKE_WINDOW, 32'h77, value, ok);
+              end
+            end
+            begin
+              while (!reg_req) begin
+                @(posedge clk);
+              end
+              cycles(int'(random_range(0, 30)) + 4 * round);
+              @(negedge reg_clk);
+              reg_rst_n = 1'b0;
+            end
+          join
+
+          // First cycle after reset
+          fork
+            regs.access_after_reset(1'b0, REG_QUIET_CYCLES, 32'h0, value, ok);
+            begin
+              repeat (3) begin
+                @(posedge reg_clk);
+              end
+              @(negedge reg_clk);
+              reg_rst_n = 1'b1;
+            end
+          join
+          if (!ok || value != 32'd55) begin
+            fail($sformatf("reg reset: QUIET_CYCLES reads %0d after reg_rst_n, expected 55", value));
+          end
+          reg_expect(REG_MISS_LATENCY, 32'd555, "MISS_LATENCY kept over reg_rst_n");
+          reg_expect(REG_WAKE_DELAY, 32'd5, "WAKE_DELAY kept over reg_rst_n");
+          reg_expect(REG_MODE, 32'd2, "MODE kept over reg_rst_n");
+          reg_read(REG_AWAKE_WINDOW, value);
+          if (value != 32'd50 && value != 32'h77) begin
+            fail($sformatf("reg reset: AWAKE_WINDOW reads %h", value));
+          end
+          cycles(int'(random_range(100, 400)));
+        end
+      end
+    join
+    reg_write(REG_MODE, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic test_random();
+    bit traffic_done;
+    traffic_done = 1'b0;
+    act_mode = ACT_RANDOM;
+    set_read_latency(int'(random_range(5, 40)), int'(random_range(60, 300)));
+    mesh.credit_delay_max = int'(random_range(2, 16));
+    core.bubble_percent   = int'(random_range(0, 40));
+    fork
+      begin
+        for (int block = 0; block < 8; block++) begin
+          random_traffic(400, 4'hF, int'(random_below(4)) * 8, 3, 12, 35);
+          if (random_below(3) == 0) begin
+            line_addr_t addr;
+            addr = make_addr(int'(random_below(4)), int'(random_below(64)), 32'h1400 + random_below(8));
+            mesh.fail_reads[addr] = 1;
+            core.read(addr);
+          end
+          if (random_below(4) == 0) begin
+            mesh.fail_next_writebacks = 1;
+          end
+          if (random_below(2) == 0) begin
+            mesh.hold_req_credits  = random_below(2) == 1;
+            mesh.hold_dout_credits = random_below(2) == 1;
+            cycles(int'(random_range(20, 120)));
+            mesh.release_credits();
+          end
+        end
+        core.drain();
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
+          logic [31:0] value;
+          logic [1:0] mode;
+          cycles(int'(random_range(100, 400)));
+          case (random_below(4))
+            0: begin
+              reg_write(REG_QUIET_CYCLES, random_range(4, 64));
+              reg_write(REG_AWAKE_WINDOW, random_range(4, 64));
+              reg_write(REG_WAKE_DELAY, random_range(0, 8));
+              reg_write(REG_MISS_LATENCY, random_range(40, 400));
+            end
+            1: begin
+              mode = 2'(random_below(4));
+              reg_write(REG_MODE, {30'h0, mode});
+              reg_expect(REG_MODE, mode == 2'd3 ? 32'h0 : {30'h0, mode}, "random MODE write");
+            end
+            2: begin
+              reg_read(REG_BANK_STATE, value);
+              for (int bank = 0; bank < 4; bank++) begin
+                if (bank_state(value, bank) == 3) begin
+                  fail($sformatf("random: BANK_STATE %h holds an unused state", value));
+                end
+              end
+            end
+            default: begin
+              reg_read(REG_OCCUPANCY, value);
+              if (value[5:0] > 6'd32 || value[13:8] > 6'd32 || value[31:14] != 0 || value[7:6] != 0) begin
+                fail($sformatf("random: OCCUPANCY reads %h", value));
+              end
+            end
+          endcase
+        end
+      end
+    join
+    reg_write(REG_MODE, 0);
+    core.bubble_percent = 0;
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  int watchdog_cycles = 60000;
+  bit run_started  = 1'b0;
+  bit run_finished = 1'b0;
+
+  // One process per run keeps each compiled coroutine small
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      test_latency();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "miss") begin
+      test_miss();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "credits") begin
+      test_credits();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sleep_idle") begin
+      test_sleep_idle();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "sleep_standby") begin
+      test_sleep_standby();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      test_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      test_registers();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    int waited;
+    #0.001;
+    random_seed(seed);
+    case (test_name)
+      "workload": watchdog_cycles = 40000;
+      "latency":  watchdog_cycles = 8000;
+      default:    watchdog_cycles = 60000;
+    endcase
+
+    // Power-on reset of both domains
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    core.reset_state();
+    forget_core_state();
+    cycles(20);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    release_core_reset();
+    wait_ready_after_reset(waited);
+
+    case (test_name)
+      "workload", "latency", "miss", "credits", "sleep_idle", "sleep_standby", "errors",
+      "registers", "reset_core", "reset_reg", "random": begin
+        run_started = 1'b1;
+        wait (run_finished);
+      end
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    final_checks();
+    if (failures == 0) begin
+      $display("run %s: %0d reads, %0d write-backs, %0d cycles", test_name, core.reads_accepted,
+               core.writebacks_accepted, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #0.002;
+    while (cycle < longint'(watchdog_cycles)) begin
+      @(posedge clk);
+    end
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    $fatal(1, "watchdog");
+  end
+
+endmodule

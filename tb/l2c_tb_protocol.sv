@@ -1,0 +1,135 @@
+// ===========================================================================
+// l2c_tb_protocol.sv  Port protocol assertions in the core clock
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module l2c_tb_protocol
+  import l2c_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         core_req_ready,
+  input  logic         core_rsp_valid,
+  input  logic [5:0]   core_rsp_id,
+  input  logic         core_rsp_beat,
+
+  input  logic         mesh_req_valid,
+  input  logic         mesh_req_credit,
+  input  logic         mesh_dout_valid,
+  input  logic [4:0]   mesh_dout_id,
+  input  logic         mesh_dout_beat,
+  input  logic         mesh_dout_credit,
+  input  logic         mesh_rsp_valid,
+  input  logic         mesh_rsp_credit,
+  input  logic         mesh_din_valid,
+  input  logic         mesh_din_credit
+);
+
+  localparam int REQ_CREDITS  = 4;
+  localparam int DOUT_CREDITS = 4;
+  localparam int RSP_CREDITS  = 4;
+  localparam int DIN_CREDITS  = 4;
+
+  // ------------------------------------------------------------------------
+  // Credit counts
+  // ------------------------------------------------------------------------
+
+  // A credit returned in a cycle may be spent in the same cycle
+  int reset_edges;
+  bit powered_up;
+  int req_credits;
+  int dout_credits;
+  int rsp_owed;
+  int din_owed;
+  int req_available;
+  int dout_available;
+  int rsp_available;
+  int din_available;
+
+  assign req_available  = req_credits + int'(mesh_req_credit);
+  assign dout_available = dout_credits + int'(mesh_dout_credit);
+  assign rsp_available  = rsp_owed + int'(mesh_rsp_valid);
+  assign din_available  = din_owed + int'(mesh_din_valid);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges  <= reset_edges + 1;
+      req_credits  <= REQ_CREDITS;
+      dout_credits <= DOUT_CREDITS;
+      rsp_owed     <= 0;
+      din_owed     <= 0;
+    end
+    else begin
+      reset_edges  <= 0;
+      powered_up   <= 1'b1;
+      req_credits  <= req_available - int'(mesh_req_valid);
+      dout_credits <= dout_available - int'(mesh_dout_valid);
+      rsp_owed     <= rsp_available - int'(mesh_rsp_credit);
+      din_owed     <= din_available - int'(mesh_din_credit);
+    end
+  end
+
+  initial begin
+    reset_edges  = 0;
+    powered_up   = 1'b0;
+    req_credits  = REQ_CREDITS;
+    dout_credits = DOUT_CREDITS;
+    rsp_owed     = 0;
+    din_owed     = 0;
+  end
+
+  // ------------------------------------------------------------------------
+  // Quiet ports in reset
+  // ------------------------------------------------------------------------
+
+  // The first edge of a reset is left out, because registered outputs clear
+  // at it. At power-up the reset synchronizer adds two more edges, since a
+  // reset that is low from time zero gives it no falling edge.
+  property quiet_in_reset;
+    @(posedge clk) (!rst_n && reset_edges >= (powered_up ? 1 : 3)) |->
+      !core_req_ready && !core_rsp_valid && !mesh_req_valid && !mesh_dout_valid
+      && !mesh_rsp_credit && !mesh_din_credit;
+  endproperty
+
+  assert property (quiet_in_reset)
+    else fail("protocol: a transfer or credit while rst_n is low");
+
+  // ------------------------------------------------------------------------
+  // Credits
+  // ------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!rst_n) mesh_req_valid |-> req_available > 0)
+    else fail("protocol: mesh request sent without a request credit");
+
+  assert property (@(posedge clk) disable iff (!rst_n) mesh_dout_valid |-> dout_available > 0)
+    else fail("protocol: data-out beat sent without a data-out credit");
+
+  assert property (@(posedge clk) disable iff (!rst_n) mesh_rsp_credit |-> rsp_available > 0)
+    else fail("protocol: response credit returned for no response");
+
+  assert property (@(posedge clk) disable iff (!rst_n) mesh_din_credit |-> din_available > 0)
+    else fail("protocol: data-in credit returned for no beat");
+
+  // ------------------------------------------------------------------------
+  // Beat pairs
+  // ------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   core_rsp_valid && !core_rsp_beat |=> core_rsp_valid && core_rsp_beat && core_rsp_id == $past(core_rsp_id))
+    else fail("protocol: core response beat 0 not followed by its beat 1");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   core_rsp_valid && core_rsp_beat |-> $past(core_rsp_valid && !core_rsp_beat))
+    else fail("protocol: core response beat 1 without beat 0 before it");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   mesh_dout_valid && !mesh_dout_beat |=> mesh_dout_valid && mesh_dout_beat && mesh_dout_id == $past(mesh_dout_id))
+    else fail("protocol: data-out beat 0 not followed by its beat 1");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   mesh_dout_valid && mesh_dout_beat |-> $past(mesh_dout_valid && !mesh_dout_beat))
+    else fail("protocol: data-out beat 1 without beat 0 before it");
+
+endmodule
