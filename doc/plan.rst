@@ -1,0 +1,819 @@
+.. ===========================================================================
+.. plan.rst  Calvert-L2C specification, floorplan and clocking
+.. ===========================================================================
+
+###########################
+Calvert-L2C design plan
+###########################
+
+1 Design
+========
+
+Calvert-L2C is one slice of a core's private L2 cache in a 64-core server
+processor. Each core splits its 512 KB L2 into four address-interleaved
+slices, so a chip holds 256 slices. A slice holds 128 KB, eight-way
+set-associative, with 64-byte lines, and returns a line as two 256-bit beats.
+It contains four set-interleaved copies of one hardened bank partition and a
+top level with the bank arbiter, 24 miss-status registers (MSHRs) with their
+fill buffer, a 32-entry delayed-access buffer (DAB) and the sleep controller.
+
+The slice is built in ASAP7 and timed at SS (0.63 V, 100 C). The base
+revision runs at 1.02 GHz (0.980 ns). After netlist freeze an ECO revision
+raises it to 1.06 GHz (0.943 ns) by timing ECOs on the routed databases, so
+the RTL is pipelined for 0.943 ns from the start. The slice has about
+105,000 cells and 66 SRAM macros.
+
+The top level is ``calvert_l2c`` and the bank partition ``l2c_bank``, placed
+as ``u_bank0`` to ``u_bank3``. The core clock is ``clk`` with reset
+``rst_n``, and the register port's clock is ``reg_clk`` with reset
+``reg_rst_n``. The constraints have two modes, ``func`` and ``shift``. The
+MSHR count is the parameter ``MSHR_ENTRIES``. The specification allows 24 to
+32, and the RTL sets it to 24. The ports, registers and ordering rules are
+specified in the Calvert-L2C interface datasheet.
+
+1.1 Address split and storage
+-----------------------------
+
+The core sends the line address PA[45:6]. PA[9:8] select the bank and
+PA[15:10] the set, so each bank holds 64 sets of eight ways (32 KB). The
+remaining 32 bits form the tag, so an evicted line's address is rebuilt from
+bank, set and tag without a slice number. The bit positions are given in the
+interface datasheet, Section 1.1.
+
+Each bank contains the macros below.
+
+=====  ===================  =====  ===============  ==========================
+Array  Macro                Count  Row              Word
+=====  ===================  =====  ===============  ==========================
+Tag    ``fakeram7_64x256``  2      set              four ways of 64 bits,
+                                                    ways 0 to 3 in the first
+                                                    macro, 4 to 7 in the
+                                                    second
+Data   ``fakeram_256x128``  8      {set, way[1:0]}  one 128-bit quarter of a
+                                                    line, way[2] selects
+                                                    macros 0 to 3 or 4 to 7
+Check  ``fakeram7_256x32``  4      {set, way[1:0]}  (72,64) check bits of
+                                                    data macros 2k and 2k+1
+                                                    in check macro k
+=====  ===================  =====  ===============  ==========================
+
+A tag word holds the 32-bit tag in bits 31:0, valid in bit 32, dirty in
+bit 33 and the seven check bits of a (41,34) SEC-DED code in bits 40:34, with
+zeros above. The all-zero word is a valid codeword of an invalid way.
+
+Quarter q of a way is in data macro way[2] x 4 + q. Beat 0 of a line is
+quarters 0 and 1 and beat 1 is quarters 2 and 3, so the beat-0 group is data
+macros 0, 1, 4 and 5 with check macros 0 and 2, and the beat-1 group is data
+macros 2, 3, 6 and 7 with check macros 1 and 3. An access selects only the
+two data macros and the one check macro of the way's half. A check macro
+holds the (72,64) check bits of the four 64-bit words of one beat. The
+pseudo-LRU state (seven bits per set, tree PLRU) is held in flip-flops,
+because it changes on each hit.
+
+The top contains the macros below.
+
+===========  =======================  =====  ==================  =============
+Buffer       Macro                    Count  Row                 Word
+===========  =======================  =====  ==================  =============
+Fill buffer  ``fakeregfile_64x64``    4      {MSHR index, beat}  256 bits of
+                                                                 fill data
+DAB header   ``fakeregfile_32x46``    2      entry               id and
+                                                                 address
+DAB data     ``fakeregfile_64x64``    4      {entry, beat}       256 bits of
+                                                                 write-back
+                                                                 data
+===========  =======================  =====  ==================  =============
+
+Four banks of 14 macros and the top's 10 make the 66 macros of the slice.
+The kit's macros come without a usable simulation model, so the project
+has its own model of each, with the macro's pin names. Each macro sits
+behind an ``l2c_sram_*`` wrapper, and no macro pin is named outside it.
+
+2 Units
+=======
+
+Each unit is one module in one file. The table gives the level and the job
+of each.
+
+=======================  ==========  =========================================
+Module                   Level       Job
+=======================  ==========  =========================================
+``l2c_core_if``          top         core request register and skid buffer,
+                                     response register
+``l2c_arbiter``          top         one issue a cycle from core, DAB replay
+                                     and fill, issue-or-park decision with
+                                     the sleep-state update, set scoreboard,
+                                     bus reservations, credit holds
+``l2c_mshr``             top         ``MSHR_ENTRIES`` miss-status registers,
+                                     line match, mesh read requests
+``l2c_fill_buffer``      top         fill buffer macros and their control
+``l2c_dab``              top         delayed-access buffer, replay in order
+                                     for each line
+``l2c_sleep_ctrl``       top         bank states, both sleep modes, wake
+                                     delay
+``l2c_mesh_if``          top         four mesh channels and their credit
+                                     counters
+``l2c_read_bus``         top         AND-OR merge of the banks' read data to
+                                     core response and mesh data out
+``l2c_regs``             top, clk    control and status registers
+``l2c_reg_port``         top,        register-port handshake and its
+                         reg_clk     synchronizers
+``l2c_bank``             partition   input and output registers, macro
+                                     sequencing, write, fill and eviction
+``l2c_bank_lookup``      partition   tag compare, tag SEC-DED, hit, replay
+                                     and victim choice
+``l2c_bank_plru``        partition   64 x 7 tree PLRU bits, victim, update
+``l2c_secded_*``         partition   check bits, syndrome and correction
+``l2c_sram_*``           both        SRAM wrappers
+``l2c_clock_gate``       both        clock gate wrapper (``ICGx1``)
+``l2c_sync``             top         two-stage synchronizer
+``l2c_reset_sync``       top         reset synchronizer
+
+
+=======================  ==========  =========================================
+
+3 Pipeline
+==========
+
+An uncontended read hit to an awake bank passes through the registers
+below. Edge 0 is the ``clk`` edge at which the core port accepts the request.
+
+====  ===============================  =======================================
+Edge  Register or macro capture        Logic before it
+====  ===============================  =======================================
+0     top input register               input buffer
+1     issue register                   arbitration, MSHR match, set
+                                       scoreboard, issue-or-park decision
+                                       with the sleep-state update
+2     bank input register              top-to-bank wire
+3     tag macros                       bank input register to macro pins
+4     hit register                     tag compare on the raw tags, tag
+                                       syndrome in parallel, PLRU read
+5     data and check macros, beat 0    hit way to macro address and chip
+                                       select
+6     raw beat register, 288 bits      macro read
+7     bank output register             data SEC-DED correction
+8     top response register            bank-to-top wire and read-bus merge
+====  ===============================  =======================================
+
+Beat 1 is one edge behind beat 0 at each step from edge 5 on. The core
+samples beat 0 at edge 9, so an uncontended hit returns its first beat
+9 cycles after acceptance, one cycle inside the specification's limit of 10.
+The testbench's latency run (``test=latency``) measures 9.
+
+A write or fill reads the tags at edge 3 like a read and writes the new tag
+word at edge 5. It reads a dirty victim at edges 5 and 6 and sends it on the
+read bus at the read's edges. The bank takes write-bus beat 0 into its write
+beat register at edge 6 and beat 1 at edge 7, and writes the data and check
+macros at edges 7 and 8 with check bits encoded on the way.
+
+The tag rows read at edge 3 are not registered. The macro outputs hold while
+the chip select is low, so the edge-5 tag write is built from them directly,
+as an ordinary one-cycle path.
+
+3.1 Issue rules and throughput
+------------------------------
+
+The read bus carries one 256-bit beat a cycle, so one line every two cycles
+is its full rate and is the specification's throughput target for hits
+across the banks. The testbench's workload run (``test=workload``) measures
+2.000 cycles a line over 1,024 back-to-back hits spread over the four
+banks, which meets the limit with no margin. A bank can start a read every
+two cycles, because beat 0 and beat 1 use different data macros.
+
+The arbiter issues one request a cycle at edge T and decides it in the cycle
+before. A fill goes first, then a DAB replay, then a new request, and a new
+request waits while a replay for its bank is pending. Each candidate is
+compared with the requests issued in the five cycles before it (stages 0 to
+4) as below.
+
+================  ======  ===========================  =========  ==========
+Check             Stages  Compared                     New        Replay or
+                                                       request    fill
+================  ======  ===========================  =========  ==========
+bank spacing      0       any request, same bank       waits      waits
+bank spacing      1, 2    write or fill, same bank     waits      waits
+same set          0 to 2  A[9:2]                       parked     waits
+same line         0 to 4  line key A[15:0]             parked     waits
+================  ======  ===========================  =========  ==========
+
+A read is therefore followed by the next request to its bank two cycles
+later at the earliest, a write or fill four cycles later, and two requests
+to one set are at least four cycles apart. The line window covers stage 4
+because the result is handled in that cycle. A stream to one set runs below
+the full rate.
+
+The arbiter also keeps three reservation tables, shift registers of future
+cycles, for the read bus, the core response register and the write bus. A
+request issues only when all the cycles it needs are free. The cycles are
+counted from its issue edge T, and follow from the bank port timing in the
+interface datasheet, Section 7.
+
+==============  ==========  ==========  =====================  ============
+Table           Read        Core        Fill                   Failed mesh
+                            write-back                         read
+==============  ==========  ==========  =====================  ============
+Read bus        T+6, T+7    T+6, T+7    T+6, T+7               none
+Core response   T+7, T+8    none        T+4, T+5, first issue  T+4, T+5
+Write bus       none        T+4, T+5    T+4, T+5               none
+==============  ==========  ==========  =====================  ============
+
+A fill or core write-back reserves the read-bus cycles because it may read
+out a dirty victim (DR-3). Its read-bus cycles are released when the result
+shows no beats, which is a read miss, a replay, a write or fill hit or a
+clean victim. The write-bus reservation keeps two fills or write-backs
+from needing the fill buffer's one read port in the same cycle (DR-5).
+
+3.2 Tag and data errors
+-----------------------
+
+Both codes are Hsiao SEC-DED codes. The tag compare uses the raw tags while
+the syndromes of all eight ways are computed in parallel, and a nonzero
+syndrome changes the outcome at edge 4 as below. The tag row is corrected,
+and ways with a double error are written as invalid, at edge 5.
+
+===================================  =========================================
+Set holds, request                   Outcome
+===================================  =========================================
+single errors only, any              lookup cancelled, request replayed once
+double error, read                   ``rsl_tag_err``, two beats marked with
+                                     an error, no MSHR allocated, counted in
+                                     TAG_ERRORS
+double error only, write or fill     goes ahead, the invalidated way counts
+                                     as invalid
+single and double, write or fill     replayed once, the replay finds a clean
+                                     set
+===================================  =========================================
+
+An error of three or more bits in one tag word can look like a single error
+that no bit flip corrects, and its request is then replayed each time it
+meets it. A request issued two cycles after a tag write finds the tag
+
+macros busy and is replayed too. A data word with a single error is
+corrected on the way out. A beat with a double error leaves marked, with
+``core_rsp_err`` to the core or ``mesh_dout_err`` to the mesh.
+
+4 Misses, fills and evictions
+=============================
+
+Each new read takes a DAB entry at its issue-or-park decision, and each core
+write-back takes one at its beat 0. The entry is freed when the bank's
+result is handled, so a read in flight always has an entry to park in
+(DR-9). ``core_req_ready`` is registered and is high only when the input
+slot is free and one DAB entry is free beyond those that the input slots
+will claim.
+
+A read that misses allocates an MSHR when its result is handled, at stage 4.
+The MSHR match is made again at that point, so two misses to one line cannot
+both allocate. A read that finds its line already allocated, or all MSHRs
+busy, is parked. An MSHR sends its mesh read request when it holds a request
+credit. The fill data arrive on the mesh data-in channel, tagged with the
+MSHR index, and are written into the fill buffer row {MSHR index, beat}.
+When both beats are in, the arbiter issues a fill. Its first issue also
+answers the waiting core read from the fill buffer. The fill buffer's read
+data are registered before they drive the write bus. A failed mesh read is
+answered with ``core_rsp_err`` on both beats through the same response
+cycles, and the MSHR is freed.
+
+A fill reads the set's tags, picks the victim (the hit way, else the first
+invalid way, else the PLRU way) and writes the two beats and the new tag. A
+dirty victim is read out over the read bus to the mesh data-out channel. Its
+write-back request leaves at T+5, ahead of any waiting MSHR read and two
+cycles before its beat 0. A core write-back is a full line in two transfers.
+It writes in place on a hit, or takes a victim in the same way as a fill,
+without a mesh read. Fills and core write-backs hold one request credit and
+two data-out credits from issue and return them at the result unless a dirty
+victim uses them, so a victim never waits inside the bank (DR-4).
+
+Order is kept for each line (DR-6). The entries of one line key form a chain
+in acceptance order, and only the head of a chain may replay. When a read
+allocates an MSHR, its successor in the chain waits on that MSHR and is
+released by the fill's result. Other entries replay past it, and fills never
+wait behind parked requests. A request that is replayed or parked when its
+result is handled keeps its place ahead of every later request to its line
+(F1a and F1b in the Calvert-L2C design review). A false key match (the same
+A[15:0] for two lines) only orders two unrelated requests. A replay takes two
+cycles. The first picks an eligible entry round robin and reads its header,
+and the second decides its issue.
+
+The slice sends all mesh requests in one order on one channel, and the mesh
+is assumed to deliver a slice's requests to one address in that order. A
+victim's write-back request therefore reaches memory before a later read of
+the same line. An MSHR read queued before the victim is never for the
+victim's line, because a line with an MSHR is not in the cache. Write-back
+ids count modulo 32 and can repeat before their responses arrive, so the
+mesh stop counts write-back responses instead of matching them (F2).
+
+4.1 Entry formats
+-----------------
+
+The bank context ``req_ctx`` carries the kind of request in bits 7:6 (00
+read, 01 write-back, 10 fill) and its tag in bits 5:0 (core id, DAB entry or
+MSHR index). Read beats of kind 00 go to the core response register and all
+others to the mesh data-out register.
+
+A DAB entry holds the fields below. Its header and data are in the macros
+and its control fields in flip-flops.
+
+================  ======  =========  =========================================
+Field             Bits    Held in    Use
+================  ======  =========  =========================================
+valid, complete   2       flops      entry used, write-back beat 1 accepted
+parked, op        2       flops      waiting in the DAB, read or write-back
+key               16      flops      A[15:0], bank, set and two tag bits
+wait_mshr, mshr   1 + 5   flops      released by that MSHR's fill result
+wait_any          1       flops      missed with every MSHR busy
+has_pred, pred    1 + 5   flops      older entry with the same key
+is_tail           1       flops      youngest entry of its key
+header 0          26      macro      id[5:0], address[19:0]
+header 1          20      macro      address[39:20]
+data              512     4 macros   rows {entry, beat}
+================  ======  =========  =========================================
+
+An MSHR holds a valid bit, the 40-bit line address, the 6-bit core id of
+the read to answer, a flag for a mesh read not yet sent, one flag for each
+fill beat received, an error flag for a failed mesh read, flags for the fill
+issued and the core read answered, and the 16-bit age counter of Section 5.
+
+5 Sleep controller
+==================
+
+The sleep controller applies the two techniques of "Reducing Leakage Power
+in Peripheral Circuits of L2 Caches": idle-time management (slides 12 and
+15) and stand-by mode (slide 16). Requests that arrive for a sleeping bank
+wait in a delayed-access buffer, as on slide 17. The reference puts the
+peripheral circuits to sleep with sleep transistors (slide 17). The kit's
+macros have no sleep pin, so here standby is each macro group's clock gate
+and chip selects plus a programmed wake delay. Techniques that change the
+cell, such as those of "A Case for Asymmetric-Cell Cache Memories"
+(Section 4), need macros other than the kit's and are not used.
+
+Each bank is AWAKE, STANDBY or WAKING, and the mode register selects one of
+the modes below. The states and the exact conditions are specified in the
+interface datasheet, Section 4. The reference's parameters are given in
+parentheses where a mode follows one of its algorithms.
+
+============  ================================  ==============================
+Mode          Sleep condition                   Wake condition
+============  ================================  ==============================
+0 off         none                              always awake (reset mode)
+1 idle-time   a miss waits for its data and     the oldest waiting miss is
+              both activity inputs have been    MISS_LATENCY minus WAKE_DELAY
+              low for QUIET_CYCLES (K on        cycles old (WAKE_DELAY is M
+              slide 15), all banks together     on slide 15), fill data
+                                                waits, the DAB holds 24
+                                                entries, or no miss waits
+2 standby     no access to the bank for         a parked request or a fill
+              AWAKE_WINDOW cycles (J on         for the bank waits
+              slide 16), each bank alone
+============  ================================  ==============================
+
+The activity inputs ``act_issue`` and ``act_exec`` stand for the issue logic
+and the functional units that the reference's adaptive algorithm watches.
+Every wake condition is a level and wins over the sleep condition, and a
+bank enters STANDBY only in a cycle in which its pipeline is empty and no
+request, replay or fill for it is at the arbiter (DR-1, DR-2). The
+issue-or-park decision and the sleep-state update are made in the same
+cycle, in ``l2c_arbiter`` with ``l2c_sleep_ctrl``.
+
+A request parked because its bank is not AWAKE wakes the bank no later than
+the cycle after it is parked (F3 in the Calvert-L2C design review). In
+mode 1 a bank that is busy, or has a request, replay or fill for it at the
+arbiter, holds all four banks awake. Without this, a bank that slept again
+would strand the replays parked for it once the DAB count had dropped below
+its wake level, which the testbench's ``test=sleep_idle`` run showed.
+
+The top's RTL settles the following details. The quiet count restarts on
+either activity input, on a MODE write and in each cycle in which a bank
+goes from STANDBY to WAKING. In mode 2 each parked request for a bank wakes
+it, also one that waits for an MSHR fill and cannot be served yet. Each MSHR
+loads MISS_LATENCY minus WAKE_DELAY when it is allocated and counts down, so
+a new MISS_LATENCY or WAKE_DELAY applies to misses allocated after the
+write, and to all misses after a MODE write, which reloads every age.
+
+In the bank, each macro group (tag, beat 0, beat 1) has its own
+``l2c_clock_gate``, enabled in the cycle before an access of that group by
+the OR of the group's chip selects. The top raises the bank's ``standby``
+input only while the bank reports ``idle`` and issues nothing to it until
+``standby`` falls, so every gate and chip select is already off. The input
+drives no logic, and an assertion in the bank checks that it is high only
+while ``idle`` is high and no request arrives. Note that with the kit's
+macros a bank in STANDBY therefore draws no less than an idle bank that is
+AWAKE. The leakage saving that the reference reports needs a macro with a
+sleep input.
+
+6 Clocks, resets and crossings
+==============================
+
+The clocks are given below by mode.
+
+=========  ======  =========  ====================================
+Clock      Mode    Period     Relation
+=========  ======  =========  ====================================
+clk        func    0.980 ns   base revision (1.02 GHz)
+clk        func    0.943 ns   ECO revision (1.06 GHz)
+reg_clk    func    10 ns      asynchronous to ``clk``
+clk        shift   10 ns      from the tester
+reg_clk    shift   10 ns      from the tester, no chain crosses
+=========  ======  =========  ====================================
+
+``clk`` enters on the west edge and the top's clock tree drives the four
+bank clock pins, which are in the middle of each bank's south edge, and the
+top's own flip-flops. Each bank has its own tree behind its pin, with an
+``l2c_clock_gate`` for each macro group. The top's tree is balanced to the
+banks' insertion delay, because the bank and top port registers face each
+other across the top-to-bank wires. In bank-route-1 the bank's clock
+latency is about 190 to 250 ps at SS, and the SRAM clock pins are reached
+about 30 ps after the registers, which the tag-read path pays.
+
+Each reset is asserted asynchronously and released through ``l2c_reset_sync``
+in its own domain, two edges of its clock after the pin rises. The banks take
+``rst_n`` from the top's synchronizer and register it once more before it fans
+out. After the release each bank writes zero rows into its tag macros and
+clears the PLRU bits, one set per cycle, so the PLRU flip-flops need no reset
+of their own. In the bank smoke test (``tests/unit/run_bank_smoke.sh``)
+``init_done`` rises 66 cycles after ``rst_n``. All other flip-flops have a
+synchronous reset or none, because the kit's scan flip-flops have no
+asynchronous reset. No port accepts a transfer while the logic behind it is in
+reset. ``rst_n`` resets the core clock domain together with the core's L2
+interface and the mesh stop, so credits restart full on both sides of each
+channel (DR-8). ``reg_rst_n`` resets only the register port. What each reset
+does alone is specified in the interface datasheet, Section 5.
+
+The register port is the only crossing. Its four-phase request and
+acknowledge each pass through an ``l2c_sync``, and address and data are held
+stable while the request is high. The core side answers only out of reset
+and holds its acknowledge until it sees the request fall (DR-10). The
+acknowledge at the pin is also gated by ``reg_rst_n``.
+
+The two synchronizers have no reset. A request synchronizer cleared by
+``rst_n`` would show a false low after the release, and the core side would
+then drop a held acknowledge and make a second access. The register-port
+unit test (``tests/unit/run_reg_port.sh``) was seen to fail with that change.
+Each crossing path is bounded by a maximum delay of one ``clk`` period. The
+bound keeps the held address and data settled before the synchronized
+request can use them.
+
+7 Interfaces
+============
+
+The top's ports are grouped below with their budgets. A budget is the share
+of the period taken outside the slice. The time left inside is given after
+the setup uncertainty of 3% of the period. The ports and their timing at the
+edges are specified in the Calvert-L2C interface datasheet, Section 2.
+
+==============  ================================  ======  =========  =============
+Group           Signals                           Budget  Outside    Inside at
+                                                          at 0.980   0.980 / 0.943
+==============  ================================  ======  =========  =============
+Core request    ``core_req_*``, ``core_wdata``    40%     392 ps     559 / 538 ps
+Core response   ``core_rsp_*``                    40%     392 ps     559 / 538 ps
+Mesh stop       ``mesh_req_*``, ``mesh_rsp_*``,   45%     441 ps     510 / 490 ps
+                ``mesh_dout_*``, ``mesh_din_*``
+Activity        ``act_issue``, ``act_exec``       55%     539 ps     412 / 396 ps
+Register port   ``reg_*`` on ``reg_clk``          50%     5.0 ns     4.7 ns
+Test            ``scan_*`` (5.0 ns in shift)      50%     490 ps     461 / 443 ps
+==============  ================================  ======  =========  =============
+
+Each wide input is registered at the core or mesh interface unit next to
+its pins, and each output leaves from a register. The activity inputs are
+registered at their pins, because their inside share leaves no room for
+logic across the strip (DR-12).
+
+The bank's ports are specified in the interface datasheet, Section 7. Its
+request, write-bus, result and read-data ports are registered inside the
+bank, so the top's wire has most of a cycle on both sides.
+
+8 Floorplan
+===========
+
+8.1 Banks and die
+-----------------
+
+The bank's width is set by its data and check row. The eight data and four
+check macros stand in six facing pairs, each pair mirrored about a pin
+channel of 7.56 um, so the row is 8 x 16.72 + 4 x 8.36 + 6 x 7.56 = 212.6 um
+long, and the core is 215.3 um wide with the halos. The height follows from
+the specification's starting utilization of 53%, or from the macro stack
+where that is taller. The bank's macro area is as follows.
+
+=====================  =====  ====================  =============
+Macro                  Count  Size (um)             Area (um2)
+=====================  =====  ====================  =============
+``fakeram_256x128``    8      16.72 x 84.0          11,236
+``fakeram7_64x256``    2      33.25 x 46.8          3,112
+``fakeram7_256x32``    4      8.36 x 42.0           1,404
+Total                  14                           15,753
+=====================  =====  ====================  =============
+
+With the specification's estimate of 22,000 cells at about 0.15 um2 a cell
+(an estimate), the bank would need (15,753 + 3,300) / 0.53, about
+35,950 um2, or 167 um of height at this width. The RTL is smaller than that
+estimate (Section 11), so the macro stack sets the height. The row stands
+16.2 um above the south edge, which leaves a band for the input, output and
+SEC-DED logic, and the tag macros stand 10.8 um north of the row. The stack
+is 16.2 + 84 + 10.8 + 46.8 = 157.8 um, and the core is 215.3 x 163.35 um in
+a bank of 217.46 x 165.51 um. The bank placement run puts 17,444 um2 of
+cells and macros in that core, 49.6%. This misses the specification's
+starting 53%, because the logic is smaller than estimated while the macro
+stack fixes the outline.
+
+The four banks stand in a row along the north edge. No bank signal uses the
+channels between them, because all bank pins are on the south edge, so the
+channels are kept under the specification's 12 um. Banks and channels take
+about 4 x 217.5 + 3 x 12 = 906 um, and with the end margins the die is
+about 920 um wide. With the 48 um strip derived in Section 8.2 it would be
+about 222 um high, an outline of about 4.1 to 1. The router needed a taller
+strip in the stretch (Section 8.2), and the die is now about 245 um high,
+3.75 to 1 against the specification's outline of about 4 to 1.
+
+The top floorplan runs give the figures below.
+
+=====================  ==============================  ======================
+Item                   First floorplan                 After global routing
+=====================  ==============================  ======================
+Die                    921.024 x 217.890 um (4.23:1)   921 x 245.4 um (3.75:1)
+Banks                  217.458 x 165.51 um, unturned   same
+Channels               9.77 um                         same
+Strip                  48.06 um (178 rows)             75.6 um (280 rows)
+=====================  ==============================  ======================
+
+8.2 Top strip
+-------------
+
+The top's own logic and its ten macros fill a strip along the south edge,
+between the banks and the pins. The banks route only up to M6 and M7 runs
+north-south, so each east-west top wire crosses the strip on M4 or M6, and
+the strip height is set by the track count.
+
+Outside the stretch of Section 8.3, a cut across the strip carries one
+256-bit read bus, one 256-bit write bus and about 150 narrow nets, about
+660 wires. M4 has a pitch of 48 nm and M6 of 64 nm, so a strip of height h
+has h / 0.048 + h / 0.064 horizontal tracks, and the router's adjustment of
+25% leaves three quarters of them. The table gives the result for two
+heights, at a clear cut and at a cut past a fill-buffer or DAB macro, which
+blocks M1 to M4 over its 28 um height.
+
+==========  ===============  ==================  ==============================
+Height      Clear cut        Cut past a macro    Use by 660 wires
+==========  ===============  ==================  ==============================
+40 um       1,094 tracks     656 tracks          60% clear, over 100% at macro
+48 um       1,313 tracks     875 tracks          50% clear, 75% at macro
+==========  ===============  ==================  ==============================
+
+A 40 um strip would give the roughly 1,100 tracks that 660 wires need at 60%
+use, but not past a macro. With the macro halo of 2.16 um on each side, a
+cut past a macro needs 42.6 um for the 660 wires at full use. The strip was
+therefore planned 48 um high.
+
+That count covers only cuts outside the stretch. In the stretch about 2,000
+nets cross the columns of top SRAMs, which leave M2 and M4 only 15 um of
+free height at 48 um, and the first global routing of the top overflowed by
+about 80,000 tracks there. The strip was raised to 75.6 um (280 rows). That
+height is the router's result and is not derived here.
+
+The strip's utilization is low, because its height is set by the wires. In
+the first top placement run the cells took 4,732 um2 and the SRAMs 2,077 um2
+of the 48 um strip's 44,115 um2, 15.4%.
+
+8.3 Pins
+--------
+
+The wide interfaces leave by the south edge, packed in order from west to
+east into one stretch of about 300 um in the middle of the edge, under banks
+1 and 2. The order and pin counts are given below.
+
+=====  =================  =====
+Order  Group              Pins
+=====  =================  =====
+1      Core request       50
+2      Core write data    256
+3      Core response      265
+4      Mesh request       48
+5      Mesh response      9
+6      Mesh data out      265
+7      Mesh data in       264
+8      Activity           2
+Total                     1,159
+=====  =================  =====
+
+In the first top floorplan run the 1,159 pins take 287 um (x = 317.0 to
+604.0 um), alternating on M5 and M7, one pin per 0.25 um. The core
+interface register, the arbiter with the MSHRs, the DAB, the fill buffer,
+the read-bus merge and the write-bus register sit in the strip beside the
+stretch, so the request-to-issue and fill-buffer paths stay
+short (DR-12). The activity inputs are registered next to their pins. The
+stretch is the most congested part of the top and is placed and checked
+first.
+
+The register port (73 pins), the clocks and resets (4) and the test ports
+(91) are on the west edge, 168 pins on M4 and M6 within the strip height.
+
+The banks' read data return over one AND-OR bus, merged in stages along the
+strip towards the stretch. The write data reach the banks over one common
+256-bit bus driven from a register in the stretch.
+
+8.4 Bank macro rows
+-------------------
+
+Each macro has its pins on its west edge, on M4, so the macros face each
+other in pairs, a mirrored macro (MY), a 7.56 um pin channel and an
+unmirrored macro (R0). From west to east the row is D0|D1, C0|C1, D2|D3,
+D4|D5, C2|C3, D6|D7, so each check macro stands beside one of the two data
+macros that it covers. The two tag macros form a facing pair north of the
+row, with the compare logic around them. The bank's pins are on its south
+edge on M5, inputs west of the clock pin (x = 108.7 um) and outputs east of
+it. The bank has 642 signal pins, about one per 0.34 um of edge.
+
+The kit's SRAM model asks for 50 ps of hold at each input, about 63 ps at
+the fast corner with the 10% derate and the hold uncertainty (an estimate,
+from the typical-only model). The pin channels leave room for the hold
+buffers that this needs. In bank-route-2, 829 hold buffers were added
+after the clock tree, global routing ended 83 tracks over the derated
+capacity on 81 edges and none over the real tracks, and detailed routing
+ended with no violation. In bank-route-1 the most crowded spot was under
+``u_data5`` beside the output pins.
+
+9 Power
+=======
+
+Partitions route signal and supply up to M6 and the top up to M7. The grid
+layers are as follows.
+
+=======  ======  ===========================================================
+Level    Layer   Use
+=======  ======  ===========================================================
+Bank     M1, M2  standard-cell rails
+Bank     M5      straps 0.120 um wide, 5.4 um pitch
+Bank     M6      straps 0.288 um wide, 5.4 um pitch, supply pins
+Bank     M4, M5  SRAM supply bars joined to the M5 straps
+Top      M7      straps, VDD every 21.6 um and VSS 10.8 um from it, joined
+                 to the banks' M6 straps
+Chip     M8      straps every 24 um for each rail (assumed)
+=======  ======  ===========================================================
+
+The slice is fed from the chip's M8 straps where they cross its M7 straps, and
+those crossings are the sign-off's power sources. On the first top
+floorplan they were 399 VDD and 403 VSS points (``make -f flow/calvert_l2c.mk
+supply-sources``). The Calvert-L2C integration notes state this assumption for
+the chip. The static drop is at most 3% of the supply per rail. The drops of
+the two levels add, so the budget is split as 1.5% inside a bank and 1.5% at
+the top.
+
+The SRAM powers taken for the drop are the specification's, as below.
+
+=======================  ========  ==========  =========
+Macro                    mW each   Per bank    Top
+=======================  ========  ==========  =========
+``fakeram_256x128``      2.0       16.0 mW
+``fakeram7_64x256``      2.5       5.0 mW
+``fakeram7_256x32``      0.8       3.2 mW
+``fakeregfile_64x64``    0.6                   4.8 mW
+``fakeregfile_32x46``    0.4                   0.8 mW
+Total                              24.2 mW     5.6 mW
+=======================  ========  ==========  =========
+
+The four banks' SRAMs draw 96.8 mW, nearly all of the slice's 102.4 mW of
+SRAM power, and that current enters through the top's M7 straps over the
+banks. The flow's vectorless estimate for bank-route-2, at SS with default
+activities, is 23.4 mW and a drop of 0.92% on VDD and 1.11% on VSS, inside
+the bank's 1.5%. The sign-off has not yet measured the drop of either level,
+because it needs the workload run's activity.
+
+10 Test
+=======
+
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
+location after the first global placement. The slice has 45 chains, eight in
+each bank, twelve in the top's ``clk`` logic and one in ``reg_clk``, numbered
+as in the interface datasheet, Section 2.1. No chain holds more than 500
+flip-flops, and no chain crosses between ``clk`` and ``reg_clk``. Each bank's
+eight chains run from its scan pins to the top's ``scan_in`` and ``scan_out``
+ports through AND gates with ``scan_en``. A chain must not end on the first
+stage of an ``l2c_sync``. The clock gates' test enable is ``scan_en``, which
+has its own buffer tree.
+
+The bank placement run stitched 1,499 flip-flops into eight chains of 183 to
+188, and the top placement run twelve ``clk`` chains of 444 to 451 and one
+``reg_clk`` chain of 59. With 32 MSHRs the top's synthesis gave 6,016
+registers, more than twelve chains of 500 can hold. The scan shift check
+(``tests/scan/run.sh``) passed on the placed bank netlist with no mismatch on
+its eight chains, and was seen to fail on a copy with one scan input moved to
+another chain. On the first placed top with the placed bank netlists it
+passed on all 45 chains with no mismatch. Each chain now enters and leaves
+through an AND gate with ``scan_en`` (Section 11.1). The check stops at
+those gates and fails on the gated netlist until its trace passes them. It
+does not check capture, shift timing or unknown values.
+
+11 Timing budgets
+=================
+
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps. Cells and
+nets take 5% derate, early and late, and the SRAMs, which have only a
+typical view, take 10%. SLVT cells are at most 35% of the cells, and the
+base revision keeps them under 25% to leave room for the ECO.
+
+The stage after a macro read is the tightest inside a bank. At the ECO
+period it has 943 - 28 - 240 - 30, or about 645 ps, after the setup
+uncertainty (28 ps), the macro read of 218 ps with 10% derate (240 ps) and
+the capture setup and skew (30 ps). The pipeline of Section 3 gives that
+stage one compare (edge 4) or none (edge 6), and puts the data correction in
+a stage of its own. These figures rest on the typical-only SRAM model and
+are estimates.
+
+The longest top wire runs from an end bank to the read-bus merge. The end
+banks' pins are about 340 um along the strip from the middle of the stretch,
+so with the strip crossing the wire is about 400 um. Buffered on M6 it takes
+about 250 ps at SS (an estimate). With the bank's output register, its route
+to the pin and the AND-OR merge, it uses about half of a cycle. The data
+correction stage has only +73.9 ps of slack at 980 ps in the bank placement
+run, so the two cannot share a stage, and the wire has the stage from edge 7
+to edge 8 to itself.
+
+The RTL is pipelined to meet 0.943 ns at SS once placed, and the base
+revision is closed at 0.980 ns. The ECO revision reaches 0.943 ns on the
+routed databases by sizing, threshold swaps and buffering, within 4% of each
+level's instances, and each ECO round is proved equivalent to the frozen
+netlist.
+
+11.1 Results so far
+-------------------
+
+The runs so far give the figures below at SS, with WNS in picoseconds. The
+bank runs are named as in the project's run records. The placement runs have
+ideal clocks, and all rest on the typical-only SRAM model, so they are
+estimates.
+
+===============================  ======  =====  ========  ========  ==========
+Run                              Cells   Regs   WNS at    WNS at    Hold
+                                                980 ps    943 ps
+===============================  ======  =====  ========  ========  ==========
+bank placement                   10,473  1,499  +72.4     +36.5     +17.7
+bank-signoff-1, extracted                1,501  +42.2               +14.2 FF
+top placement, first RTL         34,598  5,468  -485.4    -502.8    +18.8
+top placement, shortened paths           5,669  +80.4     +44.5     +20.7
+===============================  ======  =====  ========  ========  ==========
+
+In bank-signoff-1 the bank's clock latency averages 212.7 ps at SS, its skew
+is 16.6 ps and its port registers are within 9.0 ps of the mean. Its
+utilization is 49.9%. The bank's placed cells are mostly RVT, with no SLVT.
+The bank's tag-read path runs through the tag syndrome (to 486 ps) and the
+error and victim selection (to 837 ps) into the hit register, about 597 ps
+of logic after the macro against the 645 ps above. The top's synthesis now
+gives 25,955 cells, more than the specification's estimate of 17,000 for
+the top's own logic, mostly in the MSHRs and the DAB, and inside its limit.
+About 8 to 10% of them are SLVT.
+
+The top's first placement missed by 485 ps, and the RTL was changed for
+each cause. The bank scan ports ran 600 to 850 um to the west-edge scan pins
+against a 50% budget of ``clk``, so every chain now enters and leaves
+through an AND gate with ``scan_en`` and the scan ports are constant in
+``func``. The issue-or-park decision had 19 to 27 logic levels after the
+sleep state, so the line matches for the input slots are now registered a
+cycle ahead, the MSHR and DAB picks are one-hot and the bank's awake state
+is a flip-flop, and the decision stays in one cycle. The input slot's write
+data now stay in two slots with pointers instead of moving. Bank 3's
+``idle`` and the core reset to bank 3 were wire-bound, so the bank drives
+``idle`` from a flip-flop and registers its reset before the fan-out.
+
+After the changes, the paths of DR-12 meet 943 ps at placement. The worst of
+them are the DAB candidate key (+51.4 ps), the MSHR fill candidate
+(+63.3 ps), the bank read data to ``core_rsp_data`` (+67.5 ps) and the
+write-bus register to the banks (+96.6 ps), and the fill buffer's read into
+the write-bus register has +495.8 ps. No timing of the top after the clock
+tree or routing is recorded yet.
+
+12 Protocol models
+==================
+
+Two Murphi models check the ordering and replay rules, and are described in
+the Calvert-L2C Murphi models document. The message model covers the core,
+the slice as transactions and the mesh stop, with credits on both sides of
+each channel and one reset of ``rst_n``. The pipeline model covers the issue,
+park, replay and miss pipeline cycle by cycle, with the reservation tables,
+credit holds, DAB order, MSHR re-match, single tag-error replay and the
+sleep controller in one mode per run. Both run at the smallest sizes at
+which requests collide on a line, a set, an MSHR, a bus and a credit. In one
+``make model`` run the message model and the pipeline model in modes 0, 1
+and 2 found no error, and each model found its planted bug.
+
+The faults that the models found are settled in the interface datasheet and
+listed as F1a, F1b, F2 and F3 in the Calvert-L2C design review. Their writer
+also had to decide points that the specification left open, and the models
+take them as follows:
+
+* The memory serves one line's requests in arrival order and holds a read
+  behind an earlier write-back until the write-back's two data beats are in.
+* A victim's write-back request leaves in the cycle of its eviction, on a
+  credit held since issue.
+* A reset of ``rst_n`` drops the requests inside the mesh stop, and the memory
+  keeps its contents.
+* A request that finds the buses or credits taken waits in the input register
+  and is not parked.
+* A read that misses on a line with an MSHR waits for that MSHR, and with
+  every MSHR busy for any MSHR to free.
+
+The pipeline model answers the core from the fill buffer in the cycles of a
+read's beats, while the top's RTL uses the core response cycles T+4 and T+5
+(Section 3.1), so that timing is not what the model checked. The pipeline
+model has one way per set, one MSHR and at most three core requests a run.
