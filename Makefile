@@ -1,0 +1,115 @@
+# ===========================================================================
+# Makefile  Calvert-L2C build, checks and sign-off
+# ===========================================================================
+
+SHELL           := /bin/bash
+ROOT            := $(abspath .)
+BUILD           := $(ROOT)/build
+LEVELS          := l2c_bank calvert_l2c
+SIGNOFF_CORES   ?= 8
+PLATFORM_DIR    := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+BANK_FLOW        = $(MAKE) --no-print-directory -f flow/flow.mk DESIGN=l2c_bank
+TOP_FLOW         = $(MAKE) --no-print-directory -f flow/calvert_l2c.mk
+
+include mk/model.mk
+
+.PHONY: all ci test unit bench pytest function-check bank-place top-synth \
+        equivalence early floorplan-check-bank place layout views \
+        scan-check fourstate signoff clean
+
+all: layout
+
+# ---------------------------------------------------------------------------
+# Simulation and own tests
+# ---------------------------------------------------------------------------
+unit:
+	bash tests/unit/run_reg_port.sh
+	bash tests/unit/run_bank_smoke.sh
+	bash tests/unit/run_top_smoke.sh
+
+bench:
+	bash tests/run_bench.sh
+
+pytest:
+	python3 -m pytest -q tests
+
+fourstate:
+	bash tests/fourstate/run.sh rtl
+
+test: pytest unit bench fourstate
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+bank-place:
+	$(BANK_FLOW) place
+
+# CI synthesizes the top on views of the placed bank, to stay short
+top-synth: bank-place
+	$(TOP_FLOW) BANK_STAGE=placed bank-views synth
+
+place: bank-place
+	$(TOP_FLOW) bank-views place
+
+layout:
+	$(BANK_FLOW) views
+	$(TOP_FLOW) bank-views views
+
+views: layout
+
+equivalence:
+	$(BANK_FLOW) equivalence
+
+# ---------------------------------------------------------------------------
+# Checks that every landing runs
+# ---------------------------------------------------------------------------
+function-check:
+	@for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	        --out $(BUILD)/signoff-ci/$$level-function || exit 1; \
+	done
+
+early: bank-place top-synth
+	signoff run signoff/l2c_bank.toml -j $(SIGNOFF_CORES) \
+	    --early build/l2c_bank/views/l2c_bank_place.def \
+	    --out $(BUILD)/signoff-ci/l2c_bank-early
+	signoff run signoff/calvert_l2c.toml -j $(SIGNOFF_CORES) \
+	    --early build/calvert_l2c/synth/calvert_l2c.v \
+	    --out $(BUILD)/signoff-ci/calvert_l2c-early
+
+floorplan-check-bank: bank-place
+	FLOORPLAN_DIR=$(BUILD)/l2c_bank/floorplan \
+	python3 flow/scripts/check_floorplan.py --design l2c_bank \
+	    --def build/l2c_bank/views/l2c_bank_place.def --config flow/l2c_bank/config.mk \
+	    $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	        asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeram7_64x256, \
+	        --lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+	    --sync-first-stage '*_sync.stage1*'
+
+ci: pytest function-check
+	$(BANK_FLOW) ci-place
+	$(MAKE) --no-print-directory equivalence floorplan-check-bank early
+
+# ---------------------------------------------------------------------------
+# Own checks on the layout
+# ---------------------------------------------------------------------------
+scan-check:
+	bash tests/scan/run.sh l2c_bank_final --top l2c_bank \
+	    --netlist build/l2c_bank/views/l2c_bank_final.v
+	bash tests/scan/run.sh calvert_l2c_final --top calvert_l2c \
+	    --netlist build/calvert_l2c/views/calvert_l2c_final.v \
+	    --netlist build/l2c_bank/views/l2c_bank_final.v
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+signoff: layout
+	@for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; \
+	done
+	$(MAKE) --no-print-directory scan-check fourstate
+	$(TOP_FLOW) check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
