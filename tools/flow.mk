@@ -12,6 +12,10 @@ LAYOUT_EXE      := /usr/local/bin/laypnr
 export OPENROAD_EXE := $(LAYOUT_EXE)
 export NUM_CORES    := $(THREADS)
 
+# laypnr's tree builder spends skew on data paths unless it is bounded, and
+# the registers at a partition's ports must stay near the mean arrival.
+export CTS_TOOL_ARGS := -max_skew 30
+
 # ---------------------------------------------------------------------------
 # Synthesis: gatesyn with tools/synth.tcl
 # ---------------------------------------------------------------------------
