@@ -1,7 +1,7 @@
 # ===========================================================================
-# flow.mk  Synthesis, floorplan and placement stages of one level
+# flow.mk  Stages of one level, synthesis to views
 # ===========================================================================
-# make -f flow/flow.mk DESIGN=l2c_bank place
+# make -f flow/flow.mk DESIGN=l2c_bank views
 #
 # Each stage starts from the database that the stage before saved, and runs
 # again only when the content of its inputs changes (flow/scripts/stage.py).
@@ -64,7 +64,7 @@ FLOW_SETTINGS   := $(ROOT)/flow/flow.mk $(ROOT)/tools/flow.mk $(ROOT)/flow/$(DES
 LAYOUT_SCRIPTS   = $(wildcard $(ROOT)/flow/$(DESIGN)/*.tcl) \
                    $(addprefix $(ROOT)/flow/scripts/,stage.py floorplan_$(DESIGN_KIND).py scan_swap.tcl scan_stitch.tcl write_views.tcl)
 
-.PHONY: synth floorplan place place-timing equivalence ci-place clean-layout
+.PHONY: synth floorplan place cts route finish views place-timing final-timing picture equivalence ci-place clean-layout
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -95,6 +95,89 @@ place: floorplan
 	             mkdir -p $(BUILD)/views; \
 	             VIEW_ODB=$(RESULTS)/3_place.odb VIEW_OUT=$(BUILD)/views/$(DESIGN)_place \
 	                 $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/write_views.tcl > $(BUILD)/views/views.log 2>&1'
+
+# Clock tree, then timing repair against the tree's arrivals
+cts: place
+	@$(STAGE) $(STAMPS)/cts.sha256 \
+	    --inputs $(STAMPS)/place.sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
+	    --outputs $(RESULTS)/4_cts.odb -- \
+	    bash -c '$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 \
+	             || { tail -30 $(BUILD)/cts.log; exit 1; }'
+
+# Global and detailed routing, antennas and fill cells
+route: cts
+	@$(STAGE) $(STAMPS)/route.sha256 \
+	    --inputs $(STAMPS)/cts.sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
+	    --outputs $(RESULTS)/5_route.odb -- \
+	    bash -c '$(ORFS) do-route > $(BUILD)/route.log 2>&1 \
+	             || { tail -30 $(BUILD)/route.log; exit 1; }'
+
+# Final database, DEF, netlist and GDS
+FINAL_VIEWS     := $(BUILD)/views/$(DESIGN)_final
+
+finish: route
+	@$(STAGE) $(STAMPS)/finish.sha256 \
+	    --inputs $(STAMPS)/route.sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
+	    --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(FINAL_VIEWS).def $(FINAL_VIEWS).v -- \
+	    bash -c 'set -e; $(ORFS) do-finish do-gds > $(BUILD)/finish.log 2>&1 \
+	             || { tail -30 $(BUILD)/finish.log; exit 1; }; \
+	             mkdir -p $(BUILD)/views; \
+	             cp $(RESULTS)/6_final.def $(FINAL_VIEWS).def; \
+	             cp $(RESULTS)/6_final.v $(FINAL_VIEWS).v'
+
+# Views for the level above: abstract and one Liberty a corner, each corner
+# in a session of its own. The SDC loses its driving cells, which the model
+# would otherwise count into every arc.
+VIEW_DIR        := $(BUILD)/views
+VIEW_SDC        := $(VIEW_DIR)/$(DESIGN)_views.sdc
+VIEW_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+TIMING_CORNERS  := SS TT FF
+# The kit ships a second, later FF RVT SIMPLE file under the same library
+# name. Timing sign-off reads the 211120 one, so the later one is left out.
+cell_libs        = $(filter-out %_250407.lib.gz,$(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))) $(MACRO_LIBS)
+
+define TIMING_VIEW
+env SCAN_EN_FREE=1 VIEW_LIBS="$(call cell_libs,$(1))" VIEW_ODB=$(RESULTS)/6_final.odb \
+    VIEW_SDC=$(VIEW_SDC) VIEW_RULES=$(VIEW_RULES) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef VIEW_LIB_NAME=$(DESIGN)_$(1) \
+    VIEW_LIB_OUT=$(VIEW_DIR)/$(DESIGN)_$(1).lib $(if $(filter SS,$(1)),VIEW_LEF_OUT=$(VIEW_DIR)/$(DESIGN).lef) \
+    $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/timing_view.tcl > $(VIEW_DIR)/view_$(1).log 2>&1 \
+    || { tail -20 $(VIEW_DIR)/view_$(1).log; exit 1; }
+endef
+
+views: finish
+	@$(STAGE) $(STAMPS)/views.sha256 \
+	    --inputs $(STAMPS)/finish.sha256 $(SYNTH_SDC) $(ROOT)/flow/scripts/timing_view.tcl $(FLOW_SETTINGS) \
+	    --values "$(TIMING_CORNERS)" \
+	    --outputs $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(TIMING_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) -- \
+	    bash -c 'set -e; sed "/^set_driving_cell/d" $(SYNTH_SDC) > $(VIEW_SDC); \
+	             if grep -n set_driving_cell $(VIEW_SDC); then echo "views: $(VIEW_SDC) keeps a driving cell"; exit 1; fi; \
+	             $(foreach corner,$(TIMING_CORNERS),$(call TIMING_VIEW,$(corner));)'
+
+# Extracted timing of the final database, one corner a session
+define TIMING_REPORT
+env SCAN_EN_FREE=1 REPORT_LIBS="$(call cell_libs,$(1))" REPORT_ODB=$(RESULTS)/6_final.odb \
+    REPORT_SDC=$(SYNTH_SDC) REPORT_RULES=$(VIEW_RULES) REPORT_OUT=$(BUILD)/timing/final_$(1) \
+    $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/report_routed.tcl > $(BUILD)/timing/final_$(1).log 2>&1 \
+    || { tail -20 $(BUILD)/timing/final_$(1).log; exit 1; }
+echo "$(1): $$(grep -E '^(worst|tns)' $(BUILD)/timing/final_$(1).summary | tr '\n' ' ')"
+endef
+
+final-timing: finish
+	@mkdir -p $(BUILD)/timing
+	@$(foreach corner,$(TIMING_CORNERS),$(call TIMING_REPORT,$(corner));)
+
+# Picture of the routed level, supply nets hidden
+PICTURE_PNG     ?= $(ROOT)/doc/images/$(DESIGN).png
+PICTURE_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+                   $(MACRO_LEFS)
+
+picture: finish
+	@mkdir -p $(dir $(PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_VIEWS).def \
+	    PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=800 \
+	    openroad -gui -no_init -no_splash -exit $(ROOT)/flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
 
 # Flow gate for every landing: placement, then the checks that must stop it
 CHECK_DIR       ?= $(BUILD)/check
@@ -135,4 +218,5 @@ equivalence: place
 	$(EQUIV_COMMAND)
 
 clean-layout:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)/floorplan.sha256 $(STAMPS)/place.sha256
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
+	    $(foreach stage,floorplan place cts route finish views,$(STAMPS)/$(stage).sha256)

@@ -8,6 +8,9 @@ synth = "build/l2c_bank/synth/l2c_bank.v"
 def   = "build/l2c_bank/views/l2c_bank_final.def"
 gds   = "build/l2c_bank/results/asap7/l2c_bank/base/6_final.gds"
 
+# Power: no sources are listed, so each supply is fed over the bank's own
+# pins on M6, which the top's M7 straps join.
+
 # Modes
 [[mode]]
 name = "func"
@@ -73,6 +76,16 @@ model = ["tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
+# Register files of the rest of the slice, which the bench simulates around
+# the bank
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
 
 # Scan
 [[inserted]]

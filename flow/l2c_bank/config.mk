@@ -17,11 +17,17 @@ export CORNER               = WC
 export ADDITIONAL_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# Slow and fast corners in every layout stage; the SRAMs' one view serves both
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
 export SDC_FILE             = $(FLOW_ROOT)/constraints/l2c_bank_func.sdc
+export BANK_SDC             = $(SDC_FILE)
 export SCAN_EN_FREE         = 1
 
 # ---------------------------------------------------------------------------
@@ -55,3 +61,17 @@ export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS  = 0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export PRE_CTS_TCL          = $(FLOW_ROOT)/flow/l2c_bank/cts_pre.tcl
+export POST_CTS_TCL         = $(FLOW_ROOT)/flow/l2c_bank/cts_post.tcl
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold margin in ps. The flat top reads hold inside a block a few ps worse
+# than the block alone, and the SRAM inputs need about 63 ps at FF.
+export HOLD_SLACK_MARGIN    = 20
+export SETUP_SLACK_MARGIN   = 0
