@@ -85,7 +85,7 @@ floorplan-check-bank: bank-place
 	    $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
 	        asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram7_256x32 fakeram7_64x256, \
 	        --lef $(PLATFORM_DIR)/lef/$(lef).lef) \
-	    --sync-first-stage '*_sync.stage1*'
+	    --sync-first-stage '*_sync.stage1*' --pending signoff/pending
 
 ci: pytest function-check
 	$(BANK_FLOW) ci-place

@@ -203,3 +203,41 @@ def test_master_without_size(tmp_path):
     code, output = run(tmp_path, "calvert_l2c", lef=lef)
     assert code == 2, output
     assert "no LEF size for master SCANFF" in output
+
+
+# ---------------------------------------------------------------------------
+# Pending list
+# ---------------------------------------------------------------------------
+
+UTILIZATION_MISS = [("    - u_tag_1 fakeram7_64x256 + FIXED ( 60000 47520 ) N ;\n", "")]
+
+
+def test_listed_miss_passes(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan_l2c_bank_utilization  48% against 53%\n")
+    code, output = run(tmp_path, "l2c_bank", layout=edited("bank.def", *UTILIZATION_MISS),
+                       extra=("--pending", str(pending)))
+    assert code == 0, output
+    assert "(pending: floorplan_l2c_bank_utilization)" in output
+
+
+def test_other_row_does_not_excuse(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan_l2c_bank_halos  not this one\nl2c_bank:utilization  a sign-off row\n")
+    code, output = run(tmp_path, "l2c_bank", layout=edited("bank.def", *UTILIZATION_MISS),
+                       extra=("--pending", str(pending)))
+    assert code == 1, output
+    assert "MISS utilization" in output
+
+
+def test_stale_row_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan_l2c_bank_utilization  no longer true\n")
+    code, output = run(tmp_path, "l2c_bank", extra=("--pending", str(pending)))
+    assert code == 1, output
+    assert "STALE pending row floorplan_l2c_bank_utilization" in output
+
+
+def test_missing_pending_list(tmp_path):
+    code, output = run(tmp_path, "l2c_bank", extra=("--pending", str(tmp_path / "absent")))
+    assert code == 2, output

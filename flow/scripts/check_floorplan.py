@@ -492,7 +492,7 @@ class Checker:
         self.core = self.core_area()
 
     def miss(self, check, text):
-        self.misses.append(f"MISS {check}: {text}")
+        self.misses.append((check, f"MISS {check}: {text}"))
 
     def ok(self, check, text):
         self.passes.append(f"ok   {check}: {text}")
@@ -933,6 +933,7 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
     parser.add_argument("--sync-first-stage", default="", help="glob of synchronizer first stages")
     parser.add_argument("--chain-max", type=int, default=CHAIN_MAX)
+    parser.add_argument("--pending", help="pending list whose floorplan_DESIGN_CHECK rows excuse a miss")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -948,10 +949,39 @@ def main():
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
 
-    for line in (checker.passes if args.verbose else []) + checker.skips + checker.misses:
+    # Listed misses
+    # A miss may stand only under its own row of the pending list, and a row
+    # under which nothing misses any more is itself an error.
+    listed = {}
+    if args.pending:
+        try:
+            listed = read_pending(args.pending, f"floorplan_{args.design}_")
+        except OSError as error:
+            print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
+            return 2
+    missed = {check for check, _ in checker.misses}
+    stale = sorted(key for key in listed if key not in missed)
+    unlisted = [line for check, line in checker.misses if check not in listed]
+
+    for line in (checker.passes if args.verbose else []) + checker.skips:
         print(line)
-    print(f"check_floorplan: {args.design}: {len(checker.misses)} misses, {len(checker.passes)} passed")
-    return 1 if checker.misses else 0
+    for check, line in checker.misses:
+        print(line + (f" (pending: floorplan_{args.design}_{check})" if check in listed else ""))
+    for key in stale:
+        print(f"STALE pending row floorplan_{args.design}_{key}: nothing misses under it")
+    print(f"check_floorplan: {args.design}: {len(checker.misses)} misses, {len(unlisted)} not pending, "
+          f"{len(checker.passes)} passed")
+    return 1 if unlisted or stale else 0
+
+
+def read_pending(path, prefix):
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            words = line.split(None, 1)
+            if words and words[0].startswith(prefix):
+                rows[words[0][len(prefix):]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 if __name__ == "__main__":
