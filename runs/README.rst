@@ -20,34 +20,39 @@ flow's estimate before it. Overflow is that of global routing against the
 real tracks, DRC the markers that are counted against the layout, and area
 the design area with the SRAMs.
 
-==============  ===============  ========  ========  =========  ========  ===  ==========
-Run             Stage reached    WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-==============  ===============  ========  ========  =========  ========  ===  ==========
-bank-cts-1, A   clock tree       -68.2     not read  -87.2      -         -    -
-bank-cts-1, B   clock tree       +10.4     not read  -27.9      -         -    -
-bank-route-1    GDS and views    +31.2     0         +14.3      0         0    17,546
-bank-signoff-0  sign-off, part   +37.8     0         +16.2      0         0    17,546
-bank-route-2    GDS and views    +35.4     0         +17.0      0         0    17,563
-bank-signoff-1  sign-off, whole  +42.2     0         +14.2      0         0    17,563
-==============  ===============  ========  ========  =========  ========  ===  ==========
+==============  ==============  ========  ========  =========  ========  ===  ==========
+Run             Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+==============  ==============  ========  ========  =========  ========  ===  ==========
+bank-cts-1, A   clock tree      -68.2     not read  -87.2      -         -    -
+bank-cts-1, B   clock tree      +10.4     not read  -27.9      -         -    -
+bank-route-1    GDS and views   +31.2     0         +14.3      0         0    17,546
+bank-signoff-0  sign-off, part  +37.8     0         +16.2      0         0    17,546
+bank-route-2    GDS and views   +35.4     0         +17.0      0         0    17,563
+bank-signoff-1  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
+bank-signoff-2  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
+bank-signoff-3  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
+bank-signoff-4  sign-off, OPEN  +42.2     0         +14.2      0         0    17,563
+==============  ==============  ========  ========  =========  ========  ===  ==========
 
 The two trials of bank-cts-1 are before any timing repair. bank-signoff-0
-ran on the layout of bank-route-1, and bank-signoff-1 on that of
-bank-route-2. Sign-off extracts the parasitics itself and holds ``scan_en``
-in each mode, where the flow's report leaves it free. Which of the two makes
-the few picoseconds between their slacks was not traced.
+ran on the layout of bank-route-1, and bank-signoff-1 to 4 on that of
+bank-route-2, while the testbench changed between them. Sign-off extracts
+the parasitics itself and holds ``scan_en`` in each mode, where the flow's
+report leaves it free. Which of the two makes the few picoseconds between
+their slacks was not traced.
 
 2 Records
 =========
 
 The records are the following files.
 
-====================================  ==========================================
-File                                  Contents
-====================================  ==========================================
-``l2c_bank_cts_1.rst``                Where the SRAM clocks hang on the tree
-``l2c_bank_route_1.rst``              First routed bank, faults in the report
-                                      scripts, bank-signoff-0
-``l2c_bank_signoff_1.rst``            bank-route-2 and the whole sign-off
-``l2c_bank_signoff_1.txt``            Lines of that sign-off's report
-====================================  ==========================================
+==========================  ==============================================
+File                        Contents
+==========================  ==============================================
+``l2c_bank_cts_1.rst``      Where the SRAM clocks hang on the tree
+``l2c_bank_route_1.rst``    First routed bank, faults in the report
+                            scripts, bank-signoff-0
+``l2c_bank_signoff.rst``    bank-route-2 and the whole sign-off runs
+``l2c_bank_signoff.txt``    Lines of the report of bank-signoff-4
+``signoff.csv``             Figures that ``signoff run --record`` wrote
+==========================  ==============================================

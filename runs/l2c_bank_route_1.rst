@@ -50,7 +50,8 @@ core, with 11,488 logic cells besides taps and fill.
 
 The final database was then timed by ``flow/scripts/report_routed.tcl``,
 one corner a session, with extracted parasitics and the committed SDC, as
-the sign-off does. The slacks were as follows.
+the sign-off does, but with ``scan_en`` left free. The slacks were as
+follows.
 
 ======  ==========  ========  ==========  ========
 Corner  Setup WNS   TNS       Hold WNS    TNS

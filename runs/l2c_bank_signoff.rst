@@ -2,9 +2,9 @@
 .. l2c_bank_signoff.rst  Second routed bank and its whole sign-off runs
 .. ===========================================================================
 
-#######################################
+########################################
 bank-signoff-1 to 4: whole bank sign-off
-#######################################
+########################################
 
 1 Layout, bank-route-2
 ======================
@@ -50,15 +50,17 @@ background, into ``build/signoff/l2c_bank``, and took about 25 minutes. The
 layout was the same in all four. The testbench was being written at the same
 time, so its state differed from run to run.
 
-================  ===========  =======================================================
+================  ===========  ==============================================
 Run               Verdict      What failed
-================  ===========  =======================================================
-bank-signoff-1    FAIL         bench, coverage, mutants, gatesim, power, ir, record
+================  ===========  ==============================================
+bank-signoff-1    FAIL         bench, coverage, mutants, gatesim, power, ir,
+                               record
 bank-signoff-2    FAIL         the same; run with ``--record``
-bank-signoff-3    FAIL         pending rows with nothing under them, record; open:
-                               mutants, gatesim
-bank-signoff-4    see below    run with ``--record``
-================  ===========  =======================================================
+bank-signoff-3    FAIL         pending rows with nothing under them, record;
+                               open: mutants, gatesim
+bank-signoff-4    OPEN         open: mutants (all logic), gatesim; run with
+                               ``--record``
+================  ===========  ==============================================
 
 In bank-signoff-1 the testbench built but failed on the RTL, and every
 check that needs a passing workload run failed with it:
@@ -78,14 +80,16 @@ bank-signoff-3 it built and passed, so the rows written for bench,
 coverage, power and ir failed with ``nothing fails under the pending row``
 and were removed. The record check then missed three new figures
 (``bench_hit_cycles_per_line``, ``bench_hit_latency_cycles``, ``power_mw``),
-which bank-signoff-4 writes.
+which bank-signoff-4 wrote to ``runs/signoff.csv``. bank-signoff-4 ended
+``SIGNOFF OPEN``: 25 checks passed, and the two that failed stand in
+``signoff/pending``. Lines of its report are in ``l2c_bank_signoff.txt``.
 
 3 Figures
 =========
 
 The timing, layout and power figures that sign-off measured on this layout
-are listed below. They were the same in every run that could measure them;
-power and drop come from bank-signoff-3.
+are listed below, from bank-signoff-4. Timing and layout figures were the
+same in every run.
 
 =============================  ==============================================
 Figure                         Sign-off
@@ -102,6 +106,7 @@ Router and deck markers        0 and 0 (75 of 374 windows)
 Equivalence, RTL to final      passed, scan_en = 0, scan outputs left out
 Power, TT, workload            33.5 mW, of which 29.8 mW in the SRAMs
 Static drop                    0.31% on VDD, 0.32% on VSS, limit 1.5%
+Mutants caught                 14 of 30 in all logic, 15 of 20 in control
 Hit cycles a line, latency     2 and 9 cycles
 Coverage                       180 of 180 lines, 54 of 54 branches
 =============================  ==============================================
@@ -115,14 +120,15 @@ The worst point on both nets is at a clock buffer near (90.3, 70.5) um.
 Two checks stay open in ``signoff/pending``, and neither comes from a
 layout step.
 
-The mutation score of the bank is low: 7 of 30 mutants in all logic are
-caught (at least 85% is wanted) and 13 of 20 in the control logic (at least
-70%). The survivors lie in the SEC-DED encoders and decoders, the PLRU tree
-update, the invalid-way choice and the idle logic, where a fault does not
-reach any of the testbench's checks during the workload run.
+The mutation score of the bank's logic is low: 14 of 30 mutants are caught
+(46.7%, at least 85% is wanted). The survivors include faults in the
+SEC-DED encoders and decoders, the PLRU tree update and the scan enable of
+a clock gate, which reach none of the testbench's checks. The control
+mutants pass (15 of 20, at least 70%).
 
-Gate simulation fails at time 0 on the synthesised and on the final netlist
-alike, from seed 2 and from all ones, while the RTL passes:
+Gate simulation fails on the synthesised and on the final netlist alike,
+while the RTL passes. From seed 2 and from all ones every run stops at
+time 0:
 
 .. code-block:: text
 
@@ -131,8 +137,12 @@ alike, from seed 2 and from all ones, while the RTL passes:
                   calvert_l2c_tb.dut.u_arbiter
 
 The assertion (``result_in_step``) compares the bank's result valid with
-the arbiter's own stage record, disabled only while the arbiter's reset is
-low. Why it is live before the reset reaches the bank was not traced.
+the arbiter's own stage record, and is disabled only while the arbiter's
+reset is low. Why it is live before the reset reaches the bank was not
+traced. The run ``test=errors`` also fails from every start, because no
+SRAM model of a netlist claims the injected fault (``no macro took the
+fault for u_bank1.u_data0``). Why the models miss the flattened names was
+not traced either.
 
 5 Not checked
 =============
