@@ -272,7 +272,7 @@ module calvert_l2c_tb;
   // Common steps
   // ==========================================================================
 
-  int mshr_entries = 32;
+  int mshr_entries = 24;
 
   task automatic cycles(input int count);
     repeat (count) begin
@@ -831,6 +831,55 @@ module calvert_l2c_tb;
     set_read_latency(20, 60);
   endtask
 
+  // Tree PLRU victim. Touching a way's pair partner, the other pair of its
+  // half and the other half makes it the victim, whatever the bit order.
+  // Every set of every bank is checked, from an empty cache. Requests go
+  // round the 64 sets, so each set sees one request at a time and line t
+  // lands in way t.
+  task automatic miss_plru();
+    int log_from;
+    int waited;
+    int found;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        for (int set = 0; set < 64; set++) begin
+          core.writeback(make_addr(bank, set, 32'hA40 + way), random_line());
+        end
+      end
+      for (int step = 0; step < 3; step++) begin
+        for (int set = 0; set < 64; set++) begin
+          core.read(make_addr(bank, set, 32'hA40 + ((set % 8) ^ (1 << step))));
+        end
+      end
+      core.drain();
+      log_from = mesh.writeback_log.size();
+      for (int set = 0; set < 64; set++) begin
+        core.read(make_addr(bank, set, 32'hA48));
+      end
+      settle();
+      found = 0;
+      for (int i = log_from; i < mesh.writeback_log.size(); i++) begin
+        line_addr_t victim;
+        victim = mesh.writeback_log[i];
+        if (bank_of(victim) == bank && victim == make_addr(bank, int'(victim[9:4]), 32'hA40 + int'(victim[9:4]) % 8)) begin
+          found++;
+        end
+        else begin
+          fail($sformatf("miss: victim %h in bank %0d is not the tree PLRU way", victim, bank));
+        end
+      end
+      if (found != 64) begin
+        fail($sformatf("miss: %0d of 64 tree PLRU victims in bank %0d", found, bank));
+      end
+    end
+
+    // Empty the cache again for the steps that follow
+    assert_core_reset();
+    cycles(20);
+    release_core_reset();
+    wait_ready_after_reset(waited);
+  endtask
+
   // Write-back id wrap
   task automatic miss_id_wrap();
     line_addr_t lines [$];
@@ -858,6 +907,7 @@ module calvert_l2c_tb;
   task automatic test_miss();
     act_mode = ACT_RANDOM;
     set_read_latency(20, 60);
+    miss_plru();
     miss_fill_and_evict();
     miss_victim_readout();
     miss_paired_fills();
@@ -879,8 +929,8 @@ module calvert_l2c_tb;
     int reads_before;
     mesh.hold_req_credits = 1'b1;
     reads_before = mesh.read_requests;
-    for (int i = 0; i < 10; i++) begin
-      core.read(make_addr(i % 4, 40 + i, 32'hA00));
+    for (int i = 0; i < 30; i++) begin
+      core.read(make_addr(i % 4, 40 + i / 4, 32'hA00));
     end
     cycles(300);
     if (mesh.read_requests - reads_before != 4) begin
@@ -940,8 +990,15 @@ module calvert_l2c_tb;
       fail($sformatf("credits: OCCUPANCY %h with %0d misses outstanding, expected %0d MSHRs busy",
                      value, 32, mshr_entries));
     end
+    // Back to back to one bank, so the core port's slots fill: new lines
+    // that miss with every MSHR busy and lines whose miss is outstanding
     for (int i = 0; i < 30; i++) begin
-      core.read(make_addr(i % 4, 8 + i / 4, 32'hC01));
+      if (i % 2 == 0) begin
+        core.read(make_addr(0, 8 + i / 2, 32'hC01));
+      end
+      else begin
+        core.read(make_addr(0, (i / 2) % 8, 32'hC00));
+      end
     end
 
     // Parked write-backs
@@ -991,10 +1048,7 @@ module calvert_l2c_tb;
   endtask
 
   task automatic test_credits();
-    logic [31:0] value;
     act_mode = ACT_RANDOM;
-    reg_read(REG_ID, value);
-    mshr_entries = int'(value[7:0]);
     set_read_latency(20, 60);
     credits_request();
     credits_data_out();
@@ -1126,15 +1180,30 @@ module calvert_l2c_tb;
     expect_bank_states(32'h0, "idle-time mode, failed read answered");
     reg_expect(REG_MESH_ERRORS, 32'h1, "idle-time mode, one failed read");
 
+    // Failed reads in every MSHR
+    set_read_latency(400, 400);
+    for (int i = 0; i < mshr_entries; i++) begin
+      addr = make_addr(i % 4, 30 + i / 4, 32'hD20);
+      mesh.fail_reads[addr] = 1;
+      core.read(addr);
+    end
+    cycles(150);
+    expect_bank_states(32'h55, "idle-time mode, every MSHR waiting on a failing read");
+    core.drain();
+    cycles(50);
+    expect_bank_states(32'h0, "idle-time mode, every failing read answered");
+
     // Activity keeps the banks awake
     reg_write(REG_STANDBY_COUNT, 0);
     set_read_latency(600, 600);
     act_mode = ACT_ISSUE_8;
+    cycles(50);
     core.read(make_addr(0, 24, 32'hD14));
     cycles(200);
     expect_bank_states(32'h0, "idle-time mode, act_issue every eighth cycle");
     core.drain();
     act_mode = ACT_EXEC_8;
+    cycles(50);
     core.read(make_addr(1, 24, 32'hD14));
     cycles(200);
     expect_bank_states(32'h0, "idle-time mode, act_exec every eighth cycle");
@@ -1202,6 +1271,7 @@ module calvert_l2c_tb;
     int latency;
     int worst;
     int reads_before;
+    line_addr_t lines [$];
 
     act_mode = ACT_RANDOM;
     set_read_latency(20, 20);
@@ -1238,6 +1308,16 @@ module calvert_l2c_tb;
     if (latency < 49 || latency > 120) begin
       fail($sformatf("standby mode: read of a sleeping bank took %0d cycles with WAKE_DELAY 40", latency));
     end
+
+    // Parked write-backs replay back to back
+    cycles(100);
+    for (int i = 0; i < 16; i++) begin
+      core.writeback(hot[i], random_line());
+    end
+    for (int i = 0; i < 16; i++) begin
+      core.read(hot[i]);
+    end
+    core.drain();
 
     // WAKING seen in BANK_STATE
     reg_write(REG_WAKE_DELAY, 255);
@@ -1315,17 +1395,70 @@ module calvert_l2c_tb;
     end
     set_read_latency(20, 60);
 
+    // A parked write-back waiting for credits keeps its bank awake
+    fill_dirty(2, 60, 32'hE40, lines);
+    fill_dirty(2, 61, 32'hE40, lines);
+    settle();
+    mesh.hold_dout_credits = 1'b1;
+    core.read(make_addr(2, 60, 32'hE48));
+    core.read(make_addr(2, 61, 32'hE48));
+    core.drain();
+    cycles(100);
+    addr = make_addr(0, 62, 32'hE49);
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.wait_accepted();
+    for (int i = 0; i < 3; i++) begin
+      cycles(40);
+      reg_read(REG_BANK_STATE, value);
+      if (bank_state(value, 0) == STATE_STANDBY) begin
+        fail($sformatf("standby mode: BANK_STATE %h with a write-back parked for bank 0", value));
+      end
+    end
+    mesh.release_credits();
+    core.drain();
+
     // A read parked on a fill wakes its bank
-    set_read_latency(400, 400);
+    set_read_latency(800, 800);
     addr = make_addr(3, 51, 32'hE21);
     core.read(addr);
     cycles(100);
     expect_bank_states(32'h55, "standby mode, second fill outstanding");
     core.read(addr);
     core.wait_accepted();
-    reg_read(REG_BANK_STATE, value);
-    if (bank_state(value, 3) == STATE_STANDBY) begin
-      fail($sformatf("standby mode: BANK_STATE %h with a read parked for bank 3", value));
+    for (int i = 0; i < 3; i++) begin
+      reg_read(REG_BANK_STATE, value);
+      if (bank_state(value, 3) == STATE_STANDBY) begin
+        fail($sformatf("standby mode: BANK_STATE %h with a read parked for bank 3", value));
+      end
+      cycles(20);
+    end
+    core.drain();
+    set_read_latency(20, 60);
+
+    // A request for a sleeping bank wakes it from every buffer entry. Reads
+    // parked on one long miss fill the entries below it.
+    set_read_latency(3000, 3000);
+    addr = make_addr(1, 52, 32'hE30);
+    core.read(addr);
+    cycles(50);
+    for (int entry = 0; entry < 30; entry++) begin
+      int completed;
+      int waited;
+      core.read(addr);
+      cycles(30);
+      completed = core.reads_completed;
+      core.read(hot[3]);
+      core.wait_accepted();
+      waited = 0;
+      while (core.reads_completed == completed) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 150) begin
+          fail($sformatf("standby mode: read of sleeping bank 3 unanswered with %0d requests parked", entry + 1));
+          break;
+        end
+      end
     end
     core.drain();
     set_read_latency(20, 60);
@@ -2107,6 +2240,7 @@ module calvert_l2c_tb;
 
   initial begin
     int waited;
+    logic [31:0] id_value;
     #0.001;
     random_seed(seed);
     case (test_name)
@@ -2125,6 +2259,8 @@ module calvert_l2c_tb;
     reg_rst_n = 1'b1;
     release_core_reset();
     wait_ready_after_reset(waited);
+    reg_read(REG_ID, id_value);
+    mshr_entries = int'(id_value[7:0]);
 
     case (test_name)
       "workload", "latency", "miss", "credits", "sleep_idle", "sleep_standby", "errors",

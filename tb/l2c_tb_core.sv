@@ -44,6 +44,7 @@ module l2c_tb_core
     line_addr_t   addr;
     line_t        expected;
     bit           unchecked;
+    int           losses_at_accept;
     int           policy;
     longint       accept_cycle;
     bit           beat0_seen;
@@ -279,6 +280,7 @@ module l2c_tb_core
       reads[id].addr         = core_req_addr;
       reads[id].expected     = current_line(core_req_addr);
       reads[id].unchecked    = line_undefined(core_req_addr);
+      reads[id].losses_at_accept = losses(core_req_addr);
       reads[id].policy       = current.policy;
       reads[id].accept_cycle = cycle;
       reads[id].beat0_seen   = 1'b0;
@@ -334,7 +336,8 @@ module l2c_tb_core
     if (!core_rsp_err && err_required) begin
       fail($sformatf("core: missing core_rsp_err on id %0d beat %0d line %h", id, core_rsp_beat, entry.addr));
     end
-    if (!core_rsp_err && !entry.unchecked && core_rsp_data !== expected) begin
+    if (!core_rsp_err && !entry.unchecked && losses(entry.addr) == entry.losses_at_accept
+        && core_rsp_data !== expected) begin
       fail($sformatf("core: data mismatch on id %0d beat %0d line %h: got %h expected %h",
                      id, core_rsp_beat, entry.addr, core_rsp_data, expected));
     end

@@ -268,7 +268,7 @@ module l2c_tb_mesh
       if (fail_next_writebacks > 0) begin
         fail_next_writebacks--;
         response.err = 1'b1;
-        undefined[addr] = 1'b1;
+        lose_line(addr);
       end
       else begin
         memory[addr] = writeback_table[id].data;

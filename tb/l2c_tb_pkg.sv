@@ -1,5 +1,5 @@
 // ===========================================================================
-// l2c_tb_pkg.sv  Testbench types, shared line state and checks
+// l2c_tb_pkg.sv  Testbench types, common line state and checks
 // ===========================================================================
 
 `timescale 1ns/1ps
@@ -125,6 +125,7 @@ package l2c_tb_pkg;
   bit    poisoned  [line_addr_t];
   line_t shadow    [line_addr_t];
   bit    undefined [line_addr_t];
+  int    lost_count [line_addr_t];
   int    fail_budget [line_addr_t];
 
   // Power-on contents
@@ -149,6 +150,16 @@ package l2c_tb_pkg;
 
   function automatic bit line_undefined(line_addr_t addr);
     return undefined.exists(addr);
+  endfunction
+
+  // A failed write-back loses the line for every read still in flight
+  function automatic void lose_line(line_addr_t addr);
+    undefined[addr] = 1'b1;
+    lost_count[addr] = lost_count.exists(addr) ? lost_count[addr] + 1 : 1;
+  endfunction
+
+  function automatic int losses(line_addr_t addr);
+    return lost_count.exists(addr) ? lost_count[addr] : 0;
   endfunction
 
   // Core view dropped

@@ -49,9 +49,12 @@ sources+=(tb/l2c_tb_pkg.sv tb/l2c_tb_core.sv tb/l2c_tb_mesh.sv tb/l2c_tb_regs.sv
           tb/calvert_l2c_tb.sv)
 
 # Build
-if ! verilator --binary --timing -j 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-     --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module calvert_l2c_tb -Mdir "$build/obj" -o calvert_l2c_tb \
-     "${sources[@]}" > "$build/build.log" 2>&1; then
+flags=(--binary --timing -j 4 --output-split-cfuncs 1000
+       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
+       -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+       --timescale 1ns/1ps --x-initial unique --x-assign unique
+       --top-module calvert_l2c_tb -Mdir "$build/obj" -o calvert_l2c_tb)
+if ! verilator "${flags[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "FAIL build (see $build/build.log)"
   exit 1
