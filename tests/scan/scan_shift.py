@@ -313,9 +313,36 @@ class Design:
             elif master.startswith("INV"):
                 inverters += 1
                 bit = self.connection(module, instance, "A", None)
+            elif re.match(r"^AND2x", master):
+                inputs = [self.connection(module, instance, name, None) for name in ("A", "B")]
+                data = [item for item in inputs if not self.is_enable(module, item)]
+                if len(data) != 1:
+                    where = f"{prefix}{instance} ({master})"
+                    return flops[::-1], inverters, None, f"scan gate {where} has no single data input"
+                bit = data[0]
             else:
                 where = f"{prefix}{instance} ({master}) pin {pin}"
                 return flops[::-1], inverters, None, f"driven by {where} after {len(flops)} flops"
+
+    def is_enable(self, module, bit):
+        """True where a scan gate input comes from scan_en through buffers"""
+        for _ in range(64):
+            if bit is None or bit[0] == "const":
+                return False
+            if self.modules[module].direction.get(bit[0]) == "input":
+                return bit[0] == "scan_en"
+            driver = self.drivers[module].get(bit)
+            if driver is None:
+                return False
+            if driver[0] == "=":
+                bit = driver[1]
+                continue
+            instance, _, _ = driver
+            master, _ = self.pins[module][instance]
+            if not re.match(r"^(BUF|HB)\w*x", master):
+                return False
+            bit = self.connection(module, instance, "A", None)
+        return False
 
     def scan_flops(self, name, prefix=""):
         found = []
