@@ -66,7 +66,7 @@ equivalence:
 # ---------------------------------------------------------------------------
 function-check:
 	@for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	        --out $(BUILD)/signoff-ci/$$level-function || exit 1; \
 	done
 
