@@ -23,6 +23,11 @@ the design area with the SRAMs.
 ==============  ==============  ========  ========  =========  ========  ===  ==========
 Run             Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
 ==============  ==============  ========  ========  =========  ========  ===  ==========
+bank-synth-1    synthesis       +3.0      0         -          -         -    16,667
+top-synth-1     synthesis       +1.0      0         -          -         -    -
+bank-place-1    placement       +72.4     0         +17.7      -         -    17,444
+top-place-1     placement       -485.4    -25,370   +18.8      -         -    -
+top-place-2     placement       +80.4     0         -          -         -    -
 bank-cts-1, A   clock tree      -68.2     not read  -87.2      -         -    -
 bank-cts-1, B   clock tree      +10.4     not read  -27.9      -         -    -
 bank-route-1    GDS and views   +31.2     0         +14.3      0         0    17,546
@@ -34,7 +39,11 @@ bank-signoff-3  sign-off, FAIL  +42.2     0         +14.2      0         0    17
 bank-signoff-4  sign-off, OPEN  +42.2     0         +14.2      0         0    17,563
 ==============  ==============  ========  ========  =========  ========  ===  ==========
 
-The two trials of bank-cts-1 are before any timing repair. bank-signoff-0
+The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
+synthesis estimate or the placed design's estimated parasitics. The top's
+synthesis and placement rows count only the top's own logic, with the bank
+taken from its timing view. The two trials of bank-cts-1 are before any
+timing repair. bank-signoff-0
 ran on the layout of bank-route-1, and bank-signoff-1 to 4 on that of
 bank-route-2, while the testbench changed between them. Sign-off extracts
 the parasitics itself and holds ``scan_en`` in each mode, where the flow's
@@ -49,6 +58,8 @@ The records are the following files.
 ==========================  ==============================================
 File                        Contents
 ==========================  ==============================================
+``synthesis_trial.rst``     First cell counts and the MSHR count chosen
+``top_place_timing.rst``    The top's first placement and its RTL fixes
 ``l2c_bank_cts_1.rst``      Where the SRAM clocks hang on the tree
 ``l2c_bank_route_1.rst``    First routed bank, faults in the report
                             scripts, bank-signoff-0
