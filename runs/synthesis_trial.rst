@@ -19,7 +19,7 @@ The cell counts are compared below with the specification's estimates.
 =================  ============  ============  =========  ==================
 Run                Cells         Registers     Estimate   Worst slack
 =================  ============  ============  =========  ==================
-bank-synth-1       9,877         1,498         22,000     +3 ps (estimate)
+bank-synth-1       8,868         1,499         22,000     +3 ps (estimate)
 top-synth-1, 32    26,615        6,016         17,000     +1 to +5 ps
 top-synth-1, 24    24,325        5,464         17,000     +1 ps
 =================  ============  ============  =========  ==================
@@ -34,7 +34,7 @@ allowed, so ``MSHR_ENTRIES`` is 24. The MSHRs' stored addresses, ids and
 ages are the largest single cost (10,656 cells of the 26,615 with 32
 entries), followed by the delayed-access buffer (6,285).
 
-The bank has about 45% of its estimated cells. Its core is therefore set by
+The bank has about 40% of its estimated cells. Its core is therefore set by
 its macro rows rather than by the logic, and it starts below the
 specification's 53% utilization (pending row
 ``floorplan_l2c_bank_utilization``).
