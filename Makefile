@@ -16,7 +16,7 @@ include mk/model.mk
 
 .PHONY: all ci test unit bench pytest function-check bank-place top-synth \
         equivalence early floorplan-check-bank place layout views \
-        scan-check fourstate signoff clean
+        scan-check fourstate vt-check signoff clean
 
 all: layout
 
@@ -101,6 +101,10 @@ scan-check:
 	    --netlist build/calvert_l2c/views/calvert_l2c_final.v \
 	    --netlist build/l2c_bank/views/l2c_bank_final.v
 
+vt-check:
+	python3 flow/scripts/check_vt_share.py build/l2c_bank/views/l2c_bank_final.v
+	python3 flow/scripts/check_vt_share.py build/calvert_l2c/views/calvert_l2c_final.v
+
 # ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
@@ -108,7 +112,7 @@ signoff: layout
 	@for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; \
 	done
-	$(MAKE) --no-print-directory scan-check fourstate
+	$(MAKE) --no-print-directory scan-check fourstate vt-check
 	$(TOP_FLOW) check-floorplan
 
 clean:
