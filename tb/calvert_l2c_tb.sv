@@ -19,8 +19,10 @@ module calvert_l2c_tb;
 
   logic clk       = 1'b0;
   logic reg_clk   = 1'b0;
-  logic rst_n     = 1'b0;
-  logic reg_rst_n = 1'b0;
+  // Both resets start high and fall 1 ps after time zero, so the reset
+  // synchronizers see an edge whatever their start values are
+  logic rst_n     = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -391,6 +393,12 @@ module calvert_l2c_tb;
     if (value != 32'h0) begin
       fail($sformatf("final: OCCUPANCY reads %h on an idle slice", value));
     end
+
+    // Only the error run injects errors
+    if (test_name != "errors") begin
+      reg_expect(REG_TAG_ERRORS, 32'h0, "final: TAG_ERRORS with no error injected");
+      reg_expect(REG_DATA_ERRORS, 32'h0, "final: DATA_ERRORS with no error injected");
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -588,7 +596,7 @@ module calvert_l2c_tb;
       fail("miss: reads of lines written by write-back misses went to the mesh");
     end
 
-    // The pseudo-LRU choice is free, but never the line used last
+    // Never the line used last
     core.read(lines[5]);
     core.drain();
     log_from = mesh.writeback_log.size();
@@ -831,49 +839,131 @@ module calvert_l2c_tb;
     set_read_latency(20, 60);
   endtask
 
-  // Tree PLRU victim. Touching a way's pair partner, the other pair of its
-  // half and the other half makes it the victim, whatever the bit order.
-  // Every set of every bank is checked, from an empty cache. Requests go
-  // round the 64 sets, so each set sees one request at a time and line t
-  // lands in way t.
-  task automatic miss_plru();
+  // Tree PLRU model
+  // Each node keeps the side of its last touch, which holds for any bit
+  // order. Entries are indexed by set * 4 + bank.
+  logic [6:0]  plru_last [256];
+  logic [31:0] plru_tags [256][8];
+
+  function automatic void plru_touch(int index, int way);
+    plru_last[index][0]                   = way[2];
+    plru_last[index][1 + int'(way[2])]    = way[1];
+    plru_last[index][3 + int'(way[2:1])]  = way[0];
+  endfunction
+
+  function automatic int plru_victim(int index);
+    logic [2:0] way;
+    way[2] = ~plru_last[index][0];
+    way[1] = ~plru_last[index][1 + int'(way[2])];
+    way[0] = ~plru_last[index][3 + int'(way[2:1])];
+    return int'(way);
+  endfunction
+
+  // Target way of a round
+  // Two passes, one up and one down, so every node is set both ways. The
+  // start depends on both halves of the set number, so that sets 8 apart
+  // hold different trees.
+  function automatic int plru_target(int round, int set);
+    int start;
+    start = set + set / 8;
+    if (round < 8) begin
+      return (start + round) % 8;
+    end
+    return (start + 15 - round) % 8;
+  endfunction
+
+  // Tree PLRU victims in every set of every bank. Each round touches the
+  // target's pair partner, a way of the other pair and a way of the other
+  // half, then evicts by a write-back miss. Requests go round the 256 sets,
+  // so each set sees one request at a time and line t lands in way t.
+  task automatic miss_plru(input int rounds, input logic [31:0] base_tag);
+    line_addr_t expected [256][$];
     int log_from;
-    int waited;
-    int found;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int way = 0; way < 8; way++) begin
-        for (int set = 0; set < 64; set++) begin
-          core.writeback(make_addr(bank, set, 32'hA40 + way), random_line());
-        end
-      end
-      for (int step = 0; step < 3; step++) begin
-        for (int set = 0; set < 64; set++) begin
-          core.read(make_addr(bank, set, 32'hA40 + ((set % 8) ^ (1 << step))));
-        end
-      end
-      core.drain();
-      log_from = mesh.writeback_log.size();
-      for (int set = 0; set < 64; set++) begin
-        core.read(make_addr(bank, set, 32'hA48));
-      end
-      settle();
-      found = 0;
-      for (int i = log_from; i < mesh.writeback_log.size(); i++) begin
-        line_addr_t victim;
-        victim = mesh.writeback_log[i];
-        if (bank_of(victim) == bank && victim == make_addr(bank, int'(victim[9:4]), 32'hA40 + int'(victim[9:4]) % 8)) begin
-          found++;
-        end
-        else begin
-          fail($sformatf("miss: victim %h in bank %0d is not the tree PLRU way", victim, bank));
-        end
-      end
-      if (found != 64) begin
-        fail($sformatf("miss: %0d of 64 tree PLRU victims in bank %0d", found, bank));
+    settle();
+    log_from = mesh.writeback_log.size();
+
+    // Fill in order
+    for (int way = 0; way < 8; way++) begin
+      for (int index = 0; index < 256; index++) begin
+        plru_tags[index][way] = base_tag + way;
+        plru_touch(index, way);
+        core.writeback(make_addr(index % 4, index / 4, plru_tags[index][way]), random_line());
       end
     end
 
-    // Empty the cache again for the steps that follow
+    for (int round = 0; round < rounds; round++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int index = 0; index < 256; index++) begin
+          int target;
+          int way;
+          int set;
+          line_addr_t addr;
+          set    = index / 4;
+          target = plru_target(round, set);
+          case (step)
+            0:       way = target ^ 1;
+            1:       way = target ^ 2 ^ ((round + set) % 2);
+            2:       way = target ^ 4 ^ ((3 * round + set) % 4);
+            default: way = plru_victim(index);
+          endcase
+          addr = make_addr(index % 4, set, plru_tags[index][way]);
+          if (step < 3) begin
+            if ((round + set + step) % 5 == 0) begin
+              core.writeback(addr, random_line());
+            end
+            else begin
+              core.read(addr);
+            end
+          end
+          else begin
+            if (way != target) begin
+              fail($sformatf("miss: tree PLRU model gives way %0d, expected %0d", way, target));
+            end
+            expected[index].push_back(addr);
+            plru_tags[index][way] = base_tag + 8 + round;
+            core.writeback(make_addr(index % 4, set, plru_tags[index][way]), random_line());
+          end
+          plru_touch(index, way);
+        end
+      end
+    end
+    core.drain();
+    settle();
+
+    // Victims in order, per set
+    for (int i = log_from; i < mesh.writeback_log.size(); i++) begin
+      line_addr_t victim;
+      int index;
+      victim = mesh.writeback_log[i];
+      index  = int'(victim[9:4]) * 4 + bank_of(victim);
+      if (expected[index].size() == 0) begin
+        fail($sformatf("miss: victim %h in bank %0d set %0d with no eviction due", victim, bank_of(victim),
+                       int'(victim[9:4])));
+      end
+      else if (victim != expected[index][0]) begin
+        fail($sformatf("miss: victim %h in bank %0d set %0d, tree PLRU gives %h", victim, bank_of(victim),
+                       int'(victim[9:4]), expected[index][0]));
+      end
+      else if (memory_line(victim) != current_line(victim)) begin
+        fail($sformatf("miss: evicted line %h reached memory with wrong data", victim));
+      end
+      if (expected[index].size() != 0) begin
+        void'(expected[index].pop_front());
+      end
+    end
+    for (int index = 0; index < 256; index++) begin
+      if (expected[index].size() != 0) begin
+        fail($sformatf("miss: %0d tree PLRU victims of bank %0d set %0d never left", expected[index].size(),
+                       index % 4, index / 4));
+        break;
+      end
+    end
+  endtask
+
+  // Empty cache
+  task automatic empty_cache();
+    int waited;
+    settle();
     assert_core_reset();
     cycles(20);
     release_core_reset();
@@ -907,7 +997,10 @@ module calvert_l2c_tb;
   task automatic test_miss();
     act_mode = ACT_RANDOM;
     set_read_latency(20, 60);
-    miss_plru();
+    miss_plru(16, 32'hA40);
+    empty_cache();
+    miss_plru(8, 32'hC40);
+    empty_cache();
     miss_fill_and_evict();
     miss_victim_readout();
     miss_paired_fills();
@@ -1545,6 +1638,183 @@ module calvert_l2c_tb;
     end
   endtask
 
+  // Any macro row
+  task automatic flip_macro(input string name, input int row, input logic [255:0] mask);
+    int claims;
+    claims = l2c_fault_pkg::claims;
+    @(negedge clk);
+    l2c_fault_pkg::arm(name, row, mask);
+    cycles(2);
+    if (l2c_fault_pkg::claims == claims) begin
+      fail($sformatf("errors: no macro took the fault for %s", name));
+      l2c_fault_pkg::armed = 1'b0;
+    end
+  endtask
+
+  // Single tag errors at every bit of the (41,34) word, in every way of a
+  // set of bank 0, one tag macro at a time. The set is then read and
+  // evicted whole, so a wrong correction of a tag, valid or dirty bit shows.
+  task automatic errors_tag_positions();
+    line_addr_t lines [$];
+    int reads_before;
+    int log_from;
+    fill_dirty_in_order(0, 21, 32'hE00, lines);
+    settle();
+    reads_before = mesh.read_requests;
+    reg_write(REG_TAG_ERRORS, 0);
+    for (int position = 0; position < 41; position++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        flip_macro($sformatf("u_bank0.u_tag%0d.u_macro", macro), 21, {4{64'h1 << position}});
+        core.read(lines[(position + 3 * macro) % 8]);
+        core.drain();
+      end
+    end
+    reg_expect(REG_TAG_ERRORS, 32'd82, "82 tag single errors, one for each bit of each macro");
+    foreach (lines[i]) begin
+      core.read(lines[i]);
+    end
+    core.drain();
+    if (mesh.read_requests != reads_before) begin
+      fail("errors: a corrected tag gave a false miss");
+    end
+    log_from = mesh.writeback_log.size();
+    for (int i = 0; i < 8; i++) begin
+      core.writeback(make_addr(0, 21, 32'hE10 + i), random_line());
+    end
+    settle();
+    if (mesh.writeback_log.size() != log_from + 8) begin
+      fail($sformatf("errors: %0d write-backs for eight dirty lines with corrected tags",
+                     mesh.writeback_log.size() - log_from));
+    end
+    foreach (lines[i]) begin
+      if (count_in(mesh.writeback_log, lines[i], log_from) != 1) begin
+        fail($sformatf("errors: line %h with a corrected tag left %0d times", lines[i],
+                       count_in(mesh.writeback_log, lines[i], log_from)));
+      end
+      else if (memory_line(lines[i]) != current_line(lines[i])) begin
+        fail($sformatf("errors: line %h with a corrected tag reached memory with wrong data", lines[i]));
+      end
+    end
+    reg_write(REG_TAG_ERRORS, 0);
+  endtask
+
+  // Single data errors at every bit of the (72,64) word, in all eight words
+  // of a line of bank 0, then a double error in each word of both beats.
+  // The line is written again after each read, because a corrected beat is
+  // not written back.
+  task automatic errors_data_positions();
+    line_addr_t addr;
+    int row;
+    addr = make_addr(0, 22, 32'hE20);
+    core.writeback(addr, random_line());
+    settle();
+    reg_write(REG_DATA_ERRORS, 0);
+
+    // Way 0, so data macros 0 to 3 and check macros 0 and 1
+    row = 22 * 4;
+    for (int position = 0; position < 72; position++) begin
+      if (position < 64) begin
+        for (int macro = 0; macro < 4; macro++) begin
+          flip_macro($sformatf("u_bank0.u_data%0d.u_macro", macro), row, {2{64'h1 << position}});
+        end
+      end
+      else begin
+        for (int macro = 0; macro < 2; macro++) begin
+          flip_macro($sformatf("u_bank0.u_check%0d.u_macro", macro), row, 256'h0101_0101 << (position - 64));
+        end
+      end
+      core.read(addr);
+      core.drain();
+      core.writeback(addr, random_line());
+      core.wait_accepted();
+      cycles(10);
+    end
+    reg_expect(REG_DATA_ERRORS, 32'd144, "72 lines with a single error in every word");
+
+    // Double errors
+    reg_write(REG_DATA_ERRORS, 0);
+    for (int word = 0; word < 4; word++) begin
+      for (int macro = 0; macro < 4; macro += 2) begin
+        flip_macro($sformatf("u_bank0.u_data%0d.u_macro", macro + word / 2), row,
+                   256'h3 << (64 * (word % 2) + 17 * word));
+      end
+      core.read(addr, POLICY_ERR_BOTH);
+      core.drain();
+      core.writeback(addr, random_line());
+      core.wait_accepted();
+      cycles(10);
+    end
+    reg_expect(REG_DATA_ERRORS, 32'h0008_0000, "a double error in each word of both beats");
+    core.read(addr);
+    core.drain();
+    reg_write(REG_DATA_ERRORS, 0);
+  endtask
+
+  // Invalid ways first. Double tag errors invalidate ways 2 and 5 of a full
+  // set in bank 0. Two write-back misses must take way 2 and then way 5 with
+  // no eviction, which the tree PLRU victims that follow tell apart.
+  task automatic errors_invalid_ways();
+    line_addr_t lines [$];
+    line_addr_t added [$];
+    line_addr_t victim;
+    int log_from;
+    int index;
+    fill_dirty_in_order(0, 23, 32'hE40, lines);
+    settle();
+    index = 23 * 4;
+    for (int way = 0; way < 8; way++) begin
+      plru_tags[index][way] = 32'hE40 + way;
+      plru_touch(index, way);
+    end
+    reg_write(REG_TAG_ERRORS, 0);
+    flip_macro("u_bank0.u_tag0.u_macro", 23, 256'h3 << 128);
+    flip_macro("u_bank0.u_tag1.u_macro", 23, 256'h5 << 64);
+    core.read(lines[0], POLICY_ERR_BOTH);
+    core.drain();
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "tag double errors in two ways of a set");
+    shadow.delete(lines[2]);
+    shadow.delete(lines[5]);
+    log_from = mesh.writeback_log.size();
+    for (int i = 0; i < 2; i++) begin
+      added.push_back(make_addr(0, 23, 32'hE48 + i));
+      core.writeback(added[i], random_line());
+      core.wait_accepted();
+      cycles(20);
+    end
+    plru_tags[index][2] = 32'hE48;
+    plru_touch(index, 2);
+    plru_tags[index][5] = 32'hE49;
+    plru_touch(index, 5);
+    settle();
+    if (mesh.writeback_log.size() != log_from) begin
+      fail("errors: a write-back miss evicted a line while the set had invalid ways");
+    end
+
+    // Victims way 2, then way 5
+    foreach (added[i]) begin
+      int target;
+      target = i == 0 ? 2 : 5;
+      for (int step = 0; step < 3; step++) begin
+        int way;
+        way = target ^ (1 << step);
+        core.read(make_addr(0, 23, plru_tags[index][way]));
+        core.drain();
+        plru_touch(index, way);
+      end
+      log_from = mesh.writeback_log.size();
+      core.writeback(make_addr(0, 23, 32'hE50 + i), random_line());
+      settle();
+      victim = mesh.writeback_log.size() > log_from ? mesh.writeback_log[log_from] : '0;
+      if (mesh.writeback_log.size() != log_from + 1 || victim != added[i]) begin
+        fail($sformatf("errors: victim %h after two invalid ways were refilled, expected %h in way %0d",
+                       victim, added[i], target));
+      end
+      plru_tags[index][target] = 32'hE50 + i;
+      plru_touch(index, target);
+    end
+    reg_write(REG_TAG_ERRORS, 0);
+  endtask
+
   task automatic test_errors();
     line_addr_t lines [$];
     line_addr_t clean [$];
@@ -1598,7 +1868,7 @@ module calvert_l2c_tb;
     core.drain();
 
     // A dirty line with a double error leaves marked with mesh_dout_err.
-    // Every way gets one, because the pseudo-LRU choice is free.
+    // Every way gets one, so the step does not depend on the victim choice.
     for (int way = 0; way < 8; way++) begin
       if (way != 2) begin
         flip_data(1, 10, way, 0, 128'h3 << 64);
@@ -1711,6 +1981,11 @@ module calvert_l2c_tb;
         fail($sformatf("errors: line %h, lost to a tag double error, was written back", mesh.writeback_log[i]));
       end
     end
+
+    // Every bit position and the invalid-way choice
+    errors_tag_positions();
+    errors_data_positions();
+    errors_invalid_ways();
 
     // Replay order
     fill_dirty_in_order(0, 0, 32'hF38, lines);
@@ -2246,6 +2521,7 @@ module calvert_l2c_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "latency":  watchdog_cycles = 8000;
+      "miss":     watchdog_cycles = 150000;
       default:    watchdog_cycles = 60000;
     endcase
 

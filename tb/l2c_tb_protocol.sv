@@ -38,7 +38,6 @@ module l2c_tb_protocol
 
   // A credit returned in a cycle may be spent in the same cycle
   int reset_edges;
-  bit powered_up;
   int req_credits;
   int dout_credits;
   int rsp_owed;
@@ -63,7 +62,6 @@ module l2c_tb_protocol
     end
     else begin
       reset_edges  <= 0;
-      powered_up   <= 1'b1;
       req_credits  <= req_available - int'(mesh_req_valid);
       dout_credits <= dout_available - int'(mesh_dout_valid);
       rsp_owed     <= rsp_available - int'(mesh_rsp_credit);
@@ -73,7 +71,6 @@ module l2c_tb_protocol
 
   initial begin
     reset_edges  = 0;
-    powered_up   = 1'b0;
     req_credits  = REQ_CREDITS;
     dout_credits = DOUT_CREDITS;
     rsp_owed     = 0;
@@ -85,10 +82,9 @@ module l2c_tb_protocol
   // ------------------------------------------------------------------------
 
   // The first edge of a reset is left out, because registered outputs clear
-  // at it. At power-up the reset synchronizer adds two more edges, since a
-  // reset that is low from time zero gives it no falling edge.
+  // at it
   property quiet_in_reset;
-    @(posedge clk) (!rst_n && reset_edges >= (powered_up ? 1 : 3)) |->
+    @(posedge clk) (!rst_n && reset_edges >= 1) |->
       !core_req_ready && !core_rsp_valid && !mesh_req_valid && !mesh_dout_valid
       && !mesh_rsp_credit && !mesh_din_credit;
   endproperty

@@ -193,15 +193,13 @@ module l2c_tb_regs
   // ------------------------------------------------------------------------
 
   int reg_reset_edges = 0;
-  bit reg_powered_up  = 1'b0;
 
   always @(posedge reg_clk) begin
     reg_reset_edges <= reg_rst_n ? 0 : reg_reset_edges + 1;
-    reg_powered_up  <= reg_powered_up || reg_rst_n;
   end
 
   // Quiet in reset
-  assert property (@(posedge reg_clk) (!reg_rst_n && reg_reset_edges >= (reg_powered_up ? 1 : 3)) |-> !reg_ack)
+  assert property (@(posedge reg_clk) (!reg_rst_n && reg_reset_edges >= 1) |-> !reg_ack)
     else fail("regs: reg_ack high while reg_rst_n is low");
 
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) $rose(reg_ack) |-> reg_req)
