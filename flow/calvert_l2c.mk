@@ -4,8 +4,9 @@
 # make -f flow/calvert_l2c.mk place
 #
 # The top is built with the bank as a hardened macro. Its abstract and
-# timing views come from the bank's placed database, so the top's stages run
-# again whenever those views change.
+# timing views are copies of those of the routed bank (BANK_STAGE = routed)
+# or are written from the placed bank (BANK_STAGE = placed), so the top's
+# stages run again whenever those views change.
 
 DESIGN          := calvert_l2c
 TOP_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -23,8 +24,11 @@ include $(TOP_ROOT)/flow/flow.mk
 # ---------------------------------------------------------------------------
 # Bank views
 # ---------------------------------------------------------------------------
+BANK_STAGE      ?= routed
 BANK_RESULTS    := $(BUILD_ROOT)/$(BANK)/results/asap7/$(BANK)/base
+BANK_ROUTED     := $(BUILD_ROOT)/$(BANK)/views
 BANK_ODB        := $(BANK_RESULTS)/3_place.odb
+BANK_GDS        := $(BANK_RESULTS)/6_final.gds
 BANK_SDC        := $(ROOT)/constraints/$(BANK)_func.sdc
 BANK_VIEWS      := $(BUILD)/bank
 BANK_LEF        := $(BANK_VIEWS)/$(BANK).lef
@@ -32,11 +36,13 @@ BANK_MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x2
 VIEW_CORNERS    := SS TT FF
 CORNER_LIBS_SS  := $(SLOW_CELL_LIBS)
 CORNER_LIBS_TT  := $(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
-CORNER_LIBS_FF  := $(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+CORNER_LIBS_FF  := $(filter-out %_250407.lib.gz,$(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
 
+LAYOUT_SCRIPTS  += $(ROOT)/tools/place_ports.tcl $(ROOT)/tools/route_repair.tcl
 MACRO_LEFS      += $(BANK_LEF)
 SYNTH_LIBS      += $(BANK_VIEWS)/$(BANK)_SS.lib
-FLOW_SETTINGS   += $(BANK_LEF) $(BANK_VIEWS)/$(BANK)_SS.lib $(TOP_ROOT)/flow/calvert_l2c.mk
+FLOW_SETTINGS   += $(BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib) \
+                   $(TOP_ROOT)/flow/calvert_l2c.mk
 
 # One session a corner, from an SDC without its driving cells
 define VIEW_COMMAND
@@ -48,19 +54,101 @@ env THREADS=$(THREADS) SCAN_EN_FREE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
     || { tail -20 $(BANK_VIEWS)/$(1).log; exit 1; }
 endef
 
-.PHONY: bank-views check-floorplan pictures supply-sources
+BANK_VIEW_FILES := $(BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib)
 
+.PHONY: bank-views global-route func-timing clock-report flat-timing check-floorplan pictures supply-sources final-sources
+
+ifeq ($(BANK_STAGE),routed)
+# Copies, so that a bank run in progress never changes the top's inputs
+bank-views:
+	@mkdir -p $(BANK_VIEWS)
+	@$(STAGE) $(STAMPS)/bank_views.sha256 \
+	    --inputs $(BANK_ROUTED)/$(BANK).lef $(foreach corner,$(VIEW_CORNERS),$(BANK_ROUTED)/$(BANK)_$(corner).lib) \
+	             $(BANK_GDS) $(TOP_ROOT)/flow/calvert_l2c.mk \
+	    --values "$(BANK_STAGE)" "$(VIEW_CORNERS)" \
+	    --outputs $(BANK_VIEW_FILES) -- \
+	    bash -c 'set -e; cp $(BANK_ROUTED)/$(BANK).lef $(BANK_LEF); \
+	             $(foreach corner,$(VIEW_CORNERS),cp $(BANK_ROUTED)/$(BANK)_$(corner).lib $(BANK_VIEWS)/$(BANK)_$(corner).lib;) \
+	             echo "routed bank views from $(BANK_ROUTED)" > $(BANK_VIEWS)/source.txt'
+else
 bank-views:
 	@mkdir -p $(BANK_VIEWS)
 	@$(STAGE) $(STAMPS)/bank_views.sha256 \
 	    --inputs $(BANK_ODB) $(BANK_SDC) $(ROOT)/flow/scripts/block_views.tcl $(TOP_ROOT)/flow/calvert_l2c.mk \
-	    --values "$(VIEW_CORNERS)" "$(VTS)" \
-	    --outputs $(BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib) -- \
+	    --values "$(BANK_STAGE)" "$(VIEW_CORNERS)" "$(VTS)" \
+	    --outputs $(BANK_VIEW_FILES) -- \
 	    bash -c 'set -e; sed "/^set_driving_cell/d" $(BANK_SDC) > $(BANK_VIEWS)/$(BANK)_views.sdc; \
-	             ! grep -q set_driving_cell $(BANK_VIEWS)/$(BANK)_views.sdc; \
-	             $(foreach corner,$(VIEW_CORNERS),$(call VIEW_COMMAND,$(corner));)'
+	             if grep -n set_driving_cell $(BANK_VIEWS)/$(BANK)_views.sdc; then echo "bank-views: a driving cell is left"; exit 1; fi; \
+	             $(foreach corner,$(VIEW_CORNERS),$(call VIEW_COMMAND,$(corner));) \
+	             echo "placed bank views from $(BANK_ODB)" > $(BANK_VIEWS)/source.txt'
+endif
 
 synth: bank-views
+
+# The picture of flow/flow.mk lists the macro LEFs before the bank's is added
+PICTURE_LEFS    += $(BANK_LEF)
+
+# ---------------------------------------------------------------------------
+# Global route alone, functional timing, clock report and flat timing
+# ---------------------------------------------------------------------------
+# Settings are judged here before the router's long detailed stage
+global-route: cts
+	@$(ORFS) do-5_1_grt > $(BUILD)/global_route.log 2>&1 || { tail -30 $(BUILD)/global_route.log; exit 1; }
+	@tail -6 $(BUILD)/global_route.log
+
+# Extracted timing of the final database in functional mode, with the bank
+# view of each corner. The final-timing of flow/flow.mk leaves scan_en free
+# and reads no bank view, which suits the bank, not the top.
+func-timing: finish
+	@mkdir -p $(BUILD)/timing
+	@for corner in SS FF; do \
+	    case $$corner in SS) libs="$(CORNER_LIBS_SS)";; FF) libs="$(CORNER_LIBS_FF)";; esac; \
+	    REPORT_LIBS="$$libs $(MACRO_LIBS) $(BANK_VIEWS)/$(BANK)_$$corner.lib" REPORT_ODB=$(RESULTS)/6_final.odb \
+	    REPORT_SDC=$(SYNTH_SDC) REPORT_RULES=$(VIEW_RULES) REPORT_OUT=$(BUILD)/timing/func_$$corner \
+	    $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/report_routed.tcl > $(BUILD)/timing/func_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/timing/func_$$corner.log; exit 1; }; \
+	    echo "$$corner: $$(grep -E '^(worst|tns)' $(BUILD)/timing/func_$$corner.summary | tr '\n' ' ')"; \
+	 done
+
+# Clock arrivals by group at SS and FF: routed with the extraction of
+# func-timing, or placed (CLOCK_STAGE = 4_cts) with estimates
+CLOCK_STAGE     ?= 6_final
+CLOCK_CORNERS   := SS FF
+
+clock-report:
+	@mkdir -p $(BUILD)/timing
+	@for corner in $(CLOCK_CORNERS); do \
+	    case $$corner in SS) libs="$(CORNER_LIBS_SS)";; FF) libs="$(CORNER_LIBS_FF)";; esac; \
+	    if [ "$(CLOCK_STAGE)" = 6_final ]; then export CLOCK_SPEF=$(BUILD)/timing/func_$$corner.spef; fi; \
+	    CLOCK_LIBS="$$libs $(MACRO_LIBS) $(BANK_VIEWS)/$(BANK)_$$corner.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(SYNTH_SDC) \
+	    CLOCK_OUT=$(BUILD)/timing/clock_$(CLOCK_STAGE)_$$corner.txt \
+	    $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/clock_report.tcl > $(BUILD)/timing/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/timing/clock_$(CLOCK_STAGE)_$$corner.log; exit 1; }; \
+	    echo "$$corner:"; cat $(BUILD)/timing/clock_$(CLOCK_STAGE)_$$corner.txt; \
+	 done
+
+# Flat timing over both levels, from the netlists and parasitics that each
+# level's whole sign-off run wrote, func mode, one corner a session
+FLAT_TOP_DIR    ?= $(BUILD_ROOT)/signoff/$(DESIGN)
+FLAT_BANK_DIR   ?= $(BUILD_ROOT)/signoff/$(BANK)
+FLAT_DIR        := $(BUILD)/flat
+BANK_MACRO_LIB_FILES := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(macro).lib)
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in SS FF; do \
+	    case $$corner in SS) libs="$(CORNER_LIBS_SS)";; FF) libs="$(CORNER_LIBS_FF)";; esac; \
+	    FLAT_LIBS="$$libs $(MACRO_LIBS) $(BANK_MACRO_LIB_FILES)" FLAT_TOP=$(DESIGN) FLAT_BANK_CELL=$(BANK) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$$corner.spef \
+	    FLAT_BANK_NETLIST=$(FLAT_BANK_DIR)/layout/final.v FLAT_BANK_SPEF=$(FLAT_BANK_DIR)/parasitics/$$corner.spef \
+	    FLAT_SDC=$(SYNTH_SDC) FLAT_OUT=$(FLAT_DIR)/func_$$corner \
+	    sta -no_splash -exit $(ROOT)/flow/scripts/flat_timing.tcl > $(FLAT_DIR)/func_$$corner.log 2>&1 \
+	        || { tail -20 $(FLAT_DIR)/func_$$corner.log; exit 1; }; \
+	    grep -q "^worst slack max" $(FLAT_DIR)/func_$$corner.summary \
+	        || { echo "flat-timing: no slack in $(FLAT_DIR)/func_$$corner.summary"; exit 1; }; \
+	    echo "$$corner: $$(grep -E '^(worst|tns)' $(FLAT_DIR)/func_$$corner.summary | tr '\n' ' ')"; \
+	 done
 
 # ---------------------------------------------------------------------------
 # Checks, supply sources and pictures of the placed levels
@@ -102,3 +190,7 @@ pictures:
 # Sign-off supply sources, from the placed top's M7 straps
 supply-sources:
 	python3 $(ROOT)/flow/scripts/supply_sources.py --def $(TOP_DEF) --out $(BUILD)/supply_sources.toml
+
+# The same from the routed top, for signoff/calvert_l2c.toml
+final-sources:
+	python3 $(ROOT)/flow/scripts/supply_sources.py --def $(FINAL_VIEWS).def --out $(BUILD)/supply_sources_final.toml

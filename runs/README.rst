@@ -20,24 +20,32 @@ flow's estimate before it. Overflow is that of global routing against the
 real tracks, DRC the markers that are counted against the layout, and area
 the design area with the SRAMs.
 
-==============  ==============  ========  ========  =========  ========  ===  ==========
-Run             Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-==============  ==============  ========  ========  =========  ========  ===  ==========
-bank-synth-1    synthesis       +3.0      0         -          -         -    16,667
-top-synth-1     synthesis       +1.0      0         -          -         -    -
-bank-place-1    placement       +72.4     0         +17.7      -         -    17,444
-top-place-1     placement       -485.4    -25,370   +18.8      -         -    -
-top-place-2     placement       +80.4     0         -          -         -    -
-bank-cts-1, A   clock tree      -68.2     not read  -87.2      -         -    -
-bank-cts-1, B   clock tree      +10.4     not read  -27.9      -         -    -
-bank-route-1    GDS and views   +31.2     0         +14.3      0         0    17,546
-bank-signoff-0  sign-off, part  +37.8     0         +16.2      0         0    17,546
-bank-route-2    GDS and views   +35.4     0         +17.0      0         0    17,563
-bank-signoff-1  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
-bank-signoff-2  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
-bank-signoff-3  sign-off, FAIL  +42.2     0         +14.2      0         0    17,563
-bank-signoff-4  sign-off, OPEN  +42.2     0         +14.2      0         0    17,563
-==============  ==============  ========  ========  =========  ========  ===  ==========
+==============  ====================  ========  ========  =========  ========  ======  ==========
+Run             Stage reached         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)
+==============  ====================  ========  ========  =========  ========  ======  ==========
+bank-synth-1    synthesis             +3.0      0         -          -         -       16,667
+top-synth-1     synthesis             +1.0      0         -          -         -       -
+bank-place-1    placement             +72.4     0         +17.7      -         -       17,444
+top-place-1     placement             -485.4    -25,370   +18.8      -         -       -
+top-place-2     placement             +80.4     0         -          -         -       -
+bank-cts-1, A   clock tree            -68.2     not read  -87.2      -         -       -
+bank-cts-1, B   clock tree            +10.4     not read  -27.9      -         -       -
+bank-route-1    GDS and views         +31.2     0         +14.3      0         0       17,546
+bank-signoff-0  sign-off, part        +37.8     0         +16.2      0         0       17,546
+bank-route-2    GDS and views         +35.4     0         +17.0      0         0       17,563
+bank-signoff-1  sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-2  sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-3  sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-4  sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
+top-cts-1       clock tree            +0.6      0         +15.0      -         -       -
+top-grt-1       global route          not read  not read  -          80,990    -       -
+top-grt-2       global route          -123.9    -19,277   -          0         -       -
+top-route-1     detail route          -67.0     -1,012    -          0         81,312  -
+top-route-2     GDS                   +4.7      0         +18.3      0         0       152,849
+top-route-3     GDS                   +14.6     0         +17.0      0         0       152,727
+top-signoff-1   sign-off, unfinished  -2.5      -5.5      +17.7      0         open    152,849
+top-signoff-2   sign-off, part        +4.9      0         +16.5      0         -       152,727
+==============  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
 synthesis estimate or the placed design's estimated parasitics. The top's
@@ -50,20 +58,37 @@ the parasitics itself and holds ``scan_en`` in each mode, where the flow's
 report leaves it free. Which of the two makes the few picoseconds between
 their slacks was not traced.
 
+The top's rows from top-cts-1 on use the routed bank views of bank-route-2.
+top-cts-1 is the last of three clock-tree trials, on placement estimates.
+The overflow of top-grt-1 is that after 10 of its 30 rounds, which ended
+in an error; top-grt-2 and later have the strip of 280 rows. top-route-1
+was stopped in detailed routing with the markers given. The slacks of
+top-route-2 and top-route-3 come from the flow's own extraction, one corner
+a session, with ``scan_en`` at 0. top-route-3 was built under a scratch
+build folder and judged only by top-signoff-2, which ran slack and
+electrical alone. top-signoff-1 had not ended when it was recorded: its drc
+check was in its first 27 of 465 windows, so its DRC column is open (see
+``calvert_l2c_signoff_1.rst``).
+
 2 Records
 =========
 
 The records are the following files.
 
-==========================  ==============================================
-File                        Contents
-==========================  ==============================================
-``synthesis_trial.rst``     First cell counts and the MSHR count chosen
-``top_place_timing.rst``    The top's first placement and its RTL fixes
-``l2c_bank_cts_1.rst``      Where the SRAM clocks hang on the tree
-``l2c_bank_route_1.rst``    First routed bank, faults in the report
-                            scripts, bank-signoff-0
-``l2c_bank_signoff.rst``    bank-route-2 and the whole sign-off runs
-``l2c_bank_signoff.txt``    Lines of the report of bank-signoff-4
-``signoff.csv``             Figures that ``signoff run --record`` wrote
-==========================  ==============================================
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+``synthesis_trial.rst``        First cell counts and the MSHR count chosen
+``top_place_timing.rst``       The top's first placement and its RTL fixes
+``l2c_bank_cts_1.rst``         Where the SRAM clocks hang on the tree
+``l2c_bank_route_1.rst``       First routed bank, faults in the report
+                               scripts, bank-signoff-0
+``l2c_bank_signoff.rst``       bank-route-2 and the whole sign-off runs
+``l2c_bank_signoff.txt``       Lines of the report of bank-signoff-4
+``signoff.csv``                Figures that ``signoff run --record`` wrote
+``calvert_l2c_route_1.rst``    The top from placement to GDS: strip height,
+                               SRAM clocks, layer rule, repair after routing
+``calvert_l2c_signoff_1.rst``  top-signoff-1 and the partial run of
+                               top-route-3
+``calvert_l2c_signoff_1.txt``  Lines of the report of top-signoff-1
+=============================  ==============================================

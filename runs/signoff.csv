@@ -8,7 +8,7 @@ l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,2
 l2c_bank,hold_slack_ns,0.014204
 l2c_bank,period_ns,0.98
-l2c_bank,power_mw,33.4832
+l2c_bank,power_mw,33.399
 l2c_bank,setup_slack_ns,0.042206
 l2c_bank,synth_cells,8767
 l2c_bank,timed_endpoints,9890

@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -50,7 +51,7 @@ EDGE             = 10.8
 PLACE_GRID_X     = 0.432
 CHANNEL          = 9.72
 CHANNEL_MAX      = 12.0
-STRIP_ROWS       = 178
+STRIP_ROWS       = int(os.environ.get("FLOORPLAN_STRIP_ROWS", 178))
 BANK_HALO        = 2.16
 SRAM_HALO        = 2.16
 PIN_CHANNEL      = 7.992
