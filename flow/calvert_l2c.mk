@@ -158,7 +158,7 @@ TECH_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_DEF         := $(BUILD)/views/$(DESIGN)_place.def
 BANK_DEF        := $(BUILD_ROOT)/$(BANK)/views/$(BANK)_place.def
 BANK_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
-CHECK           := python3 $(ROOT)/flow/scripts/check_floorplan.py
+CHECK           := python3 $(ROOT)/flow/scripts/check_floorplan.py --pending $(ROOT)/signoff/pending
 
 check-floorplan:
 	@status=0; \

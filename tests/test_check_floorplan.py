@@ -241,3 +241,36 @@ def test_stale_row_fails(tmp_path):
 def test_missing_pending_list(tmp_path):
     code, output = run(tmp_path, "l2c_bank", extra=("--pending", str(tmp_path / "absent")))
     assert code == 2, output
+
+
+# ---------------------------------------------------------------------------
+# Chains through scan_en gates
+# ---------------------------------------------------------------------------
+
+def gated(enable):
+    return [
+        ("COMPONENTS 32 ;", "COMPONENTS 34 ;"),
+        ("    - sff44 SCANFF + PLACED ( 128736 1080 ) N ;\n",
+         "    - sff44 SCANFF + PLACED ( 128736 1080 ) N ;\n"
+         "    - gate_in AND2 + PLACED ( 140000 1080 ) N ;\n"
+         "    - gate_out AND2 + PLACED ( 141000 1080 ) N ;\n"),
+        ("NETS 34 ;", "NETS 36 ;"),
+        ("    - scan_in[44] ( PIN scan_in[44] ) ( sff44 SI ) + USE SIGNAL ;\n",
+         "    - scan_in[44] ( PIN scan_in[44] ) ( gate_in A ) + USE SIGNAL ;\n"
+         "    - gated_in ( gate_in Y ) ( sff44 SI ) + USE SIGNAL ;\n"),
+        ("    - scan_out[44] ( sff44 QN ) ( PIN scan_out[44] ) + USE SIGNAL ;\n",
+         "    - chain_end ( sff44 QN ) ( gate_out A ) + USE SIGNAL ;\n"
+         "    - scan_out[44] ( gate_out Y ) ( PIN scan_out[44] ) + USE SIGNAL ;\n"
+         f"    - gate_enable ( PIN {enable} ) ( gate_in B ) ( gate_out B ) + USE SIGNAL ;\n"),
+    ]
+
+
+def test_chain_through_scan_en_gates(tmp_path):
+    code, output = run(tmp_path, "calvert_l2c", layout=edited("top.def", *gated("scan_en")))
+    assert code == 0, output
+
+
+def test_chain_gated_by_other_signal(tmp_path):
+    code, output = run(tmp_path, "calvert_l2c", layout=edited("top.def", *gated("reg_req")))
+    assert code == 1, output
+    assert "MISS scan chains" in output

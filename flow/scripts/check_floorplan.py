@@ -839,7 +839,31 @@ class Checker:
                         queue.append(onward)
                 elif kind == "macro" and pin.startswith("scan_in"):
                     ends.append(("macro", component, pin))
+                elif kind == "logic" and len(inputs) == 2 and len(outputs) == 1:
+                    # Scan gate: the chain passes when the other input is scan_en
+                    other = inputs[1] if inputs[0] == pin else inputs[0]
+                    onward = self.net_of.get((component, outputs[0]))
+                    if self.net_of.get((component, other)) in self.enable_nets and onward is not None:
+                        queue.append(onward)
         return ends
+
+    def scan_enable_nets(self):
+        start = self.net_of.get(("PIN", "scan_en"))
+        nets, queue = set(), [start] if start is not None else []
+        while queue:
+            current = queue.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            for component, _ in self.layout.nets[current]:
+                if component == "PIN":
+                    continue
+                kind, _, outputs = self.kind_of(component)
+                if kind == "buffer":
+                    onward = self.net_of.get((component, outputs[0]))
+                    if onward is not None:
+                        queue.append(onward)
+        return nets
 
     def trace_chain(self, index):
         start = ("PIN", f"scan_in[{index}]")
@@ -867,6 +891,7 @@ class Checker:
 
     def check_chains(self, sync_glob):
         self.build_nets()
+        self.enable_nets = self.scan_enable_nets()
         chains = self.targets["chains"]
         problems, lengths = [], []
         present = sorted(int(m.group(1)) for name in self.layout.pins

@@ -34,6 +34,21 @@ MACRO BUF
   END Y
 END BUF
 
+MACRO AND2
+  CLASS CORE ;
+  SIZE 0.540 BY 0.270 ;
+  SITE coresite ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN B
+    DIRECTION INPUT ;
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END AND2
+
 MACRO FF
   CLASS CORE ;
   SIZE 1.026 BY 0.270 ;
