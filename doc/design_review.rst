@@ -85,10 +85,8 @@ DR-11   With the wide pins spread over    high     The wide pins are packed in  
         the south edge, the cut between            order into a 300 um stretch, the  overflowed in the stretch
         banks 1 and 2 carries 768 to               top's logic sits beside it, and   at 48 um (top-grt-1). At
         1,024 bus wires and 150 nets,              the strip is 48 um high. A cut    75.6 um it routes with no
-                                                                                     overflow and no router
-                                                                                     marker (top-route-2).
-        against about 1,100 tracks in a            outside the stretch carries
-        40 um strip and 650 past a 28 um           about 660 wires. After the first
+        against about 1,100 tracks in a            outside the stretch carries       overflow and no router
+        40 um strip and 650 past a 28 um           about 660 wires. After the first  marker (top-route-2).
         macro.                                     global routing the strip was
                                                    raised to 75.6 um, in a die of
                                                    about 921 by 245 um.
@@ -96,8 +94,7 @@ DR-12   Request-to-issue closes at 0.82   medium   These units sit together in t
         ns only with the arbiter beside            stretch, the activity inputs are  RTL path changes, met at
         the MSHR match (1.03 ns apart).            registered at their pins, and     943 ps with ideal clocks.
         The activity inputs leave 366 ps           the fill buffer's output is       Routed, these paths meet
-                                                                                     0.980 ns (top-signoff-1).
-        inside. The fill buffer's read             registered before the write bus.
+        inside. The fill buffer's read             registered before the write bus.  0.980 ns (top-signoff-1).
         and drive to bank 0 reach about
         0.95 ns.
 ======  ================================  =======  ================================  ==========================
