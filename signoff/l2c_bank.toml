@@ -93,3 +93,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement; the RTL holds scan_out low"
+
+# Bench at the bank's own ports: a reset of one edge with error beats pending
+[[extra_bench]]
+top      = "l2c_bank_tb"
+files    = ["rtl/l2c_pkg.sv", "rtl/l2c_clock_gate.sv", "rtl/l2c_sram_tag.sv", "rtl/l2c_sram_data.sv",
+            "rtl/l2c_sram_check.sv", "rtl/l2c_secded_encode.sv", "rtl/l2c_secded_decode.sv",
+            "rtl/l2c_bank_plru.sv", "rtl/l2c_bank_lookup.sv", "rtl/l2c_bank.sv",
+            "tb/macros/l2c_fault_pkg.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_256x32.sv",
+            "tb/macros/fakeram7_64x256.sv", "tb/l2c_bank_tb.sv"]
+plusargs = ["+test=reset_pulse"]
