@@ -38,6 +38,7 @@ bank-signoff-2  sign-off, FAIL        +42.2     0         +14.2      0         0
 bank-signoff-3  sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
 bank-signoff-4  sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
 bank-signoff-5  sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
+bank-signoff-6  sign-off, PASS        +42.2     0         +14.2      0         0       17,563
 top-cts-1       clock tree            +0.6      0         +15.0      -         -       -
 top-grt-1       global route          not read  not read  -          80,990    -       -
 top-grt-2       global route          -123.9    -19,277   -          0         -       -
@@ -55,7 +56,8 @@ taken from its timing view. The two trials of bank-cts-1 are before any
 timing repair. bank-signoff-0
 ran on the layout of bank-route-1, and bank-signoff-1 to 5 on that of
 bank-route-2, while the testbench changed between them. bank-signoff-5 is
-the first in which only the mutant check stays open. Sign-off extracts
+the first in which only the mutant check stays open, and bank-signoff-6,
+with the bench at the bank's own ports, gives SIGNOFF PASS. Sign-off extracts
 the parasitics itself and holds ``scan_en`` in each mode, where the flow's
 report leaves it free. Which of the two makes the few picoseconds between
 their slacks was not traced.
@@ -88,6 +90,7 @@ File                           Contents
 ``l2c_bank_signoff.rst``       bank-route-2 and the whole sign-off runs
 ``l2c_bank_signoff.txt``       Lines of the report of bank-signoff-4
 ``l2c_bank_signoff_5.txt``     Lines of the report of bank-signoff-5
+``l2c_bank_signoff_6.txt``     Lines of the report of bank-signoff-6
 ``signoff.csv``                Figures that ``signoff run --record`` wrote
 ``calvert_l2c_route_1.rst``    The top from placement to GDS: strip height,
                                SRAM clocks, layer rule, repair after routing
