@@ -45,8 +45,9 @@ top-grt-2       global route          -123.9    -19,277   -          0         -
 top-route-1     detail route          -67.0     -1,012    -          0         81,312  -
 top-route-2     GDS                   +4.7      0         +18.3      0         0       152,849
 top-route-3     GDS                   +14.6     0         +17.0      0         0       152,727
-top-signoff-1   sign-off, unfinished  -2.5      -5.5      +17.7      0         open    152,849
+top-signoff-1   sign-off, stopped     -2.5      -5.5      +17.7      0         open    152,849
 top-signoff-2   sign-off, part        +4.9      0         +16.5      0         -       152,727
+top-signoff-3   sign-off, part        -         -         -          -         -       152,849
 ==============  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the

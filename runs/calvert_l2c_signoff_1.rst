@@ -139,3 +139,30 @@ Ports without buffer   16 inputs                     7 outputs (``scan_out``)
 The remaining outputs are bank scan chain ends that the RTL's scan-gating
 AND2 cells drive straight to the port. The drop, drc and every other check
 were not run on top-route-3.
+
+6 Stopped run and the checks it had not reached
+===============================================
+
+top-signoff-1 was stopped after 1 h 51 min, while its drc check worked
+through 465 windows of 10 um at four cores. It had judged about a tenth of
+them, and the markers listed under ``calvert_l2c:drc`` in
+``signoff/pending`` come from those. The checks that it had not reached were
+run on the same layout by ``signoff run signoff/calvert_l2c.toml -j 10
+--only gatesim,mutants,clocks,sdc,constrained,exceptions,goals --out
+build/signoff-try/top-rest`` (top-signoff-3), with the testbench of commit
+23d7388.
+
+==============  ======  ===================================================
+Check           Result  Figure or cause
+==============  ======  ===================================================
+gatesim         PASS    24 of 24: every run on the synthesized and the
+                        final netlist, from three random starts and all ones
+mutants         PASS    26 of 30 over all modules, 16 of 20 in control
+==============  ======  ===================================================
+
+The timing checks of that run (clocks, sdc, constrained and exceptions) had
+not reported when this record was written. The drc check has no verdict for
+the top. The structure check's miss was answered by an ``[[allow]]`` entry
+for ``reg_wdata[31:16]``, with its reason, and a run of the structure check
+alone then passed. The levels check alone passed once the bank's own run,
+bank-signoff-6, gave SIGNOFF PASS.
