@@ -3,6 +3,10 @@
 include = "signoff/calvert_l2c.limits.toml"
 design  = "designs/calvert_l2c.json"
 
+# The deck runs on 465 windows of the die, each up to half an hour under
+# load, so every time-out is tripled.
+patience = 3
+
 # A trial layout built under another BUILD_ROOT is judged with
 # -D top_build=PATH and an --out of its own.
 [vars]
