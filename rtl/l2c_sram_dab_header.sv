@@ -12,12 +12,33 @@ module l2c_sram_dab_header (
   input  logic [45:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Port clocks
+  // Each port's clock runs only in cycles with an access, since the macro's
+  // Liberty charges every clock edge. Its outputs and rows hold in between.
+  // The macros are in no scan chain, so the test enable is tied low.
+  l2c_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  l2c_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
