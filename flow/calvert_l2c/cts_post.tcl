@@ -25,17 +25,20 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "cts_post: [dict size $leaves] leaf nets on the register trees"
 
-# Each SRAM gets a buffer of its own, two levels above its nearest leaf
-# net of its own clock. Its two clock pins load 50 fF, twice a whole leaf,
-# so on a leaf net they were clocked 47 ps after the registers, and 39 ps
-# after them with their buffer one level up (top-cts-1).
+# Each SRAM's two clock gates get a buffer of their own, two levels above
+# the SRAM's nearest leaf net of its own clock. Before the gates, the two
+# clock pins (50 fF, twice a whole leaf) on a leaf net were clocked 47 ps
+# after the registers, and 39 ps after them with their buffer one level up
+# (top-cts-1).
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set units [$block getDbUnitsPerMicron]
 set sram_count 0
-foreach {inst_name pin sram_clock} [concat {*}$::sram_clock_pins] {
-  if {$pin ne "rclk"} {
+set done {}
+foreach {inst_name gate_name sram_clock} [concat {*}$::sram_gates] {
+  if {[dict exists $done $inst_name]} {
     continue
   }
+  dict set done $inst_name 1
   set inst [$block findInst $inst_name]
   set box [$inst getBBox]
   set x [$box xMin]
@@ -82,8 +85,11 @@ foreach {inst_name pin sram_clock} [concat {*}$::sram_clock_pins] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  [$inst findITerm rclk] connect $net
-  [$inst findITerm wclk] connect $net
+  foreach {sram gate clock} [concat {*}$::sram_gates] {
+    if {$sram eq $inst_name} {
+      [[$block findInst $gate] findITerm CLK] connect $net
+    }
+  }
   $buffer setLocation [expr {$x - 4 * $units}] $y
   $buffer setPlacementStatus PLACED
   puts [format "cts_post: %s on %s by sram_clkbuf_%d from %s, above %s" \
