@@ -53,10 +53,14 @@ The run had not ended when this record was written: drc, gatesim,
 mutants, clocks, sdc, constrained, exceptions, levels, goals and record had
 no result. The drc check runs the deck on 465 windows of 10 um, a fifth of the
 die's, and the windows took 3 to 8 minutes each, two or three at a time.
-Its first 24 windows held markers of rules that stock blocks do not break,
-all of those seen in the stretch: GCUT.AUX.1 (93), M4.W.5 (90, on edges
-24 nm long), M2.A.1 (14), M5.W.5 (6), M7.W.5 (4), M3.A.1, M3.S.2 and M3.S.6
-(2 each) and V1.M2.EN.2 (1). Their cause was not traced. The check
+Its first 24 windows' marker files, read while the run went on, held
+markers of rules that stock blocks do not break: GCUT.AUX.1 (93), M4.W.5
+(90), M2.A.1 (14), M5.W.5 (6), M7.W.5 (4), M3.A.1, M3.S.2 and M3.S.6 (2
+each) and V1.M2.EN.2 (1). That reading was wrong. The files also hold the
+markers outside each window, where the clip cuts a shape off from the gate
+or wire that it meets, and the check counts only those that touch their own
+window. top-signoff-4 ran the whole check on top-route-3 and counted none
+(``calvert_l2c_signoff_4.rst``). The check
 ``levels`` can only be open, because bank-signoff-4 ended OPEN.
 
 3 Misses
