@@ -32,7 +32,7 @@ bench:
 	bash tests/run_bench.sh
 
 pytest:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests model/tests
 
 fourstate:
 	bash tests/fourstate/run.sh rtl

@@ -164,11 +164,85 @@ MODE and resets, and the message model leaves out cycle timing and errors.
 The Calvert-L2C Murphi models document, Section 6, lists what each leaves
 out.
 
-3 Earlier failures
+3 Second review of the plan
+===========================
+
+A second review of the plan, again made from the requirements and the plan
+alone, raised six more cases after the RTL had been written. Each case was
+traced through the RTL, and each has a directed run of the top-level
+testbench, named as in the Calvert-L2C top-level testbench document. The
+table gives the case, where the design stands on it, the run and the
+outcome on the RTL of this checkout, from the results of the testbench
+document, Section 5. Each run was also seen to fail on a copy of the RTL or
+of the testbench with the fault named, and the copies are not kept in the
+repository. The six runs are in ``tests/run_bench.sh`` but not in the
+sign-off's list of bench runs, which holds at most twelve, so the sign-off
+does not run them.
+
+======  ==============================  ==================================  ================  ==================
+Id      Case                            In the design                       Run               Outcome
+======  ==============================  ==================================  ================  ==================
+R2-1    The tag macros hold random      After every release of rst_n each   test=reset_core   Already handled.
+        bits at power-up and nothing    bank writes the all-zero word, an   (power_up)        Passes, and fails
+        writes them before              invalid way with correct check                        on a copy whose
+        core_req_ready rises, so a      bits, into all 64 tag rows and                        reset clear writes
+        random word can read as a       clears the PLRU bits.                                 no tag row.
+        valid, dirty line. A warm       core_req_ready waits for all four
+        reset of rst_n leaves old       banks (interface datasheet,
+        lines valid.                    Section 5.1).
+R2-2    A read of X misses, and its     The line window covers stage 4,     test=miss         Already handled.
+        MSHR is seen a cycle after its  the cycle in which the miss is      (line_race)       Passes, and fails
+        result. A write-back of X       handled, and from the next cycle                      on a copy without
+        decided in that cycle finds no  the input slots' MSHR and DAB                         stage 4 in the
+        conflict and installs X, and    matches, set up from the next                         line window and
+        the fill then installs a        state, see the new MSHR. The                          without the
+        second copy.                    write-back is parked and waits for                    write-back's park
+                                        the fill.                                             on a predecessor.
+R2-3    A read replayed inside the      There is no replay inside the       test=errors       Already handled.
+        bank after a corrected tag      bank. A cancelled lookup returns    (tag_replay)      Passes, and fails
+        error drives the read bus in    no beats, gives back its bus                          on a copy that
+        cycles owned by another bank.   cycles and credits, and waits in                      issues reads
+        A replayed write-back frees     its own DAB entry, or its MSHR for                    without read-bus
+        its set before its tag is       a fill, ahead of later requests to                    room.
+        written.                        its line. The replay reserves
+                                        again at the arbiter.
+R2-4    Resetting the mesh stop does    The slice cannot tell an old        test=reset_core   Already handled
+        not recall a read already past  arrival. rst_n stays asserted, and  (reset_mesh)      with the rule.
+        it, so its data can arrive      the stop discards arrivals, until                     Passes, and fails
+        after the reset and fill a new  every earlier response has                            when the testbench
+        miss that holds the same MSHR   drained, and a write-back cut                         releases rst_n
+        index.                          short is dropped (interface                           before the drain.
+                                        datasheet, Section 5.1, and the
+                                        integration notes, Section 4).
+R2-5    The plan leaves open how a      A read gets two data beats or one   test=errors       Already handled.
+        failed mesh read ends and how   failed response, never both. A      (mesh_fail)       Passes, and fails
+        it is ordered against data      failure answers with core_rsp_err                     on a copy that
+        beats, so the MSHR can wait     once, writes nothing into the                         does not free the
+        forever or a bad line is        bank, frees the MSHR and releases                     MSHR of a failed
+        cached as good. A line written  the parked requests. Memory keeps                     read.
+        with mesh_dout_err comes back   a line written with mesh_dout_err
+        unmarked.                       as failed (interface datasheet,
+                                        Sections 2.5 and 2.6).
+R2-6    A fill or write-back that       Only a read is answered with an     test=errors       Already handled.
+        meets a double tag error is     error. A fill or write-back with    (tag_double)      Passes, and fails
+        cancelled. The core gets a      only double errors in its set goes                    on a copy that
+        second answer, the line is      ahead into the invalidated way,                       cancels a fill or
+        never written and requests      and one with a single error as                        write that meets a
+        parked on it wait forever.      well replays once. The fill frees                     double error.
+                                        its MSHR as usual.
+======  ==============================  ==================================  ================  ==================
+
+R2-4 is a rule for the chip as much as for the slice. The run shows that the
+slice works when the mesh stop keeps the rule. The slice cannot detect a
+mesh stop that breaks it. The testbench does, by a check in its mesh stop
+model and by a port assertion on a data beat or response for an MSHR index
+with no read open since the reset.
+
+4 Earlier failures
 ==================
 
-All twelve testbench runs pass in the results of the testbench document,
-Section 5. Two runs that cover findings failed first, and stay in the list.
+All eighteen testbench runs pass in the results of the testbench document,
+Section 5. Three runs that cover findings failed first, and stay in the list.
 
 ``test=sleep_idle`` failed in mode 1 after its DR-2 steps. Twelve of 24
 reads parked while the banks slept were left unanswered, because the banks
@@ -181,3 +255,8 @@ pending (design plan, Section 5).
 before it. A trace showed the access made before the reset, which the
 interface datasheet, Section 5.1, now allows. The check was changed to that
 rule, and the RTL was not.
+
+``test=mesh_fail`` failed first on a fault of the testbench. Its clean-up
+write-back evicted a line that still held a data double error, and memory
+then answered that line as failed, as the interface datasheet, Section 2.5,
+now requires. The sequence was reordered, and the RTL was not changed.

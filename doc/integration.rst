@@ -96,8 +96,9 @@ Reset          Effect
 =============  ===============================================================
 ``rst_n``      Resets the core clock domain (banks, arbiter, MSHRs, DAB, sleep
                controller, mesh interface and registers). All lines held are
-               lost, dirty lines included. ``core_req_ready`` rises once the
-               banks have cleared their tags. A register request whose access
+               lost, dirty lines included. It stays asserted until the mesh
+               has drained (below). ``core_req_ready`` rises once the banks
+               have cleared their tags. A register request whose access
                was made before the reset completes with the value read then.
                Any other is answered after the reset, from reset values.
 ``reg_rst_n``  Resets the register port only. ``reg_ack`` is low while it is
@@ -109,10 +110,20 @@ The full behaviour, with the outputs held during reset and the time to
 ``core_req_ready``, is in the interface datasheet, Section 5.
 
 ``rst_n`` must also reset the core's L2 interface and the mesh stop, in the
-same cycles. The credits then restart full on both sides of each channel,
-and no fill for an MSHR from before the reset can arrive after it. A reset
-of the slice alone, without the mesh stop, loses credits and can deliver an
-old line to a new miss.
+same cycles, so that the credits restart full on both sides of each channel.
+A reset of the slice alone, without the mesh stop, loses credits.
+
+Resetting the mesh stop does not recall the slice's requests that have
+already passed it. Their data beats and responses would come back tagged
+with MSHR indices that new misses hold after the reset, and the slice would
+take an old line for a new one. The chip's reset control must therefore keep
+``rst_n`` asserted until the mesh stop reports that no request of the slice
+from before the reset is still outstanding beyond it, and the mesh stop must
+discard those arrivals while ``rst_n`` is asserted. A write-back cut short
+by the reset, with fewer than two of its data beats sent, must be dropped by
+the mesh side without changing memory. The reset therefore lasts at least
+the longest round trip through the mesh. The interface datasheet, Section
+5.1, states these rules.
 
 5 Power
 =======
@@ -164,12 +175,13 @@ interface datasheet gives in Section 2.1. No chain holds more than 500
 flip-flops, and no chain crosses between the two clocks.
 
 8 Mesh stop and core
-
 ====================
 
 The slice relies on the following from the mesh stop:
 
-* It is reset with ``rst_n``, as stated in Section 4.
+* It is reset with ``rst_n``, which stays asserted until the slice's
+  earlier requests have drained, and it discards their arrivals while
+  ``rst_n`` is asserted, as stated in Section 4.
 * After reset it holds RSP_CREDITS response credits and DIN_CREDITS data-in
   credits, and the slice holds REQ_CREDITS request credits and DOUT_CREDITS
   data-out credits (interface datasheet, Section 1.2). Each credit is returned
@@ -178,9 +190,15 @@ The slice relies on the following from the mesh stop:
   slice sent them. A victim's write-back then reaches memory before a later
   read of the same line. The write-back request can arrive before its data
   beats, and a later read of the line must not be served before they are in.
-* It answers each write-back with one response, and a failed read with a
-  response with ``mesh_rsp_err`` set and no data. A successful read gets two
-  data beats and no response.
+* It answers each write-back with one response. It answers each read
+  either with two data beats and no response or, when the read fails, with
+  one response with ``mesh_rsp_err`` set and no data beat at all. The slice
+  does not check this, and a stray beat or response is taken for the next
+  read that holds its MSHR index.
+* Memory keeps a line written with ``mesh_dout_err`` on either beat as
+  failed, and answers every later read of it as a failed read until a
+  write-back of the line arrives with both beats free of the error. The data
+  of such a line is never returned as good data.
 * It counts write-back responses and does not use write-back ids to tell open
   write-backs apart, because an id can be used again before its response
   arrives.

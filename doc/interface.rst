@@ -176,6 +176,12 @@ beat 1, in consecutive cycles. The request is sent no later than its beat 0.
 Each beat spends one data-out credit, and the slice holds DOUT_CREDITS
 after reset.
 
+``mesh_dout_err`` is set on a beat of a victim that held an uncorrectable
+data error. The memory side must then keep the whole line as failed and
+never return its data as good data. It answers every later read of the line
+as a failed read (Section 2.6), until a write-back of the line arrives with
+``mesh_dout_err`` clear on both beats.
+
 2.6 Mesh response
 -----------------
 
@@ -190,11 +196,25 @@ mesh_rsp_credit   out   1       one response credit returned in this cycle
 ================  ====  ======  =============================================
 
 Every write-back gets one response with op 1, in any order relative to other
-write-backs. A read gets a response only when it fails, with op 0 and
-``mesh_rsp_err`` set, and then no data beat follows for it. A read response
-with ``mesh_rsp_err`` clear is a protocol error. The slice returns one
-response credit for each response, by a one-cycle pulse of
-``mesh_rsp_credit``, and the mesh stop holds RSP_CREDITS after reset.
+write-backs. A read is answered in exactly one of two ways: by two data beats
+on the data-in channel (Section 2.7) and no response, or, when it fails, by
+one response with op 0 and ``mesh_rsp_err`` set and no data beat at all,
+neither before nor after the response. A read response with
+``mesh_rsp_err`` clear is a protocol error. The slice returns one response
+credit for each response, by a one-cycle pulse of ``mesh_rsp_credit``, and
+the mesh stop holds RSP_CREDITS after reset.
+
+On a failed read the slice answers the read that holds the MSHR with
+``core_rsp_err`` on both beats, writes nothing into the bank and frees the
+MSHR. The requests parked on the line are then replayed. A parked read misses
+again, so the line is read from the mesh once more. A parked write-back is
+written into the bank. Each failed read counts in MESH_ERRORS[15:0] and
+each failed write-back in MESH_ERRORS[31:16]. A failed write-back changes
+nothing else in the slice, because its line has already left the cache.
+
+The slice does not check these rules. A beat or response that arrives for an
+MSHR index with no open read, or a beat for a read that has already failed,
+is taken for whatever read holds that index next.
 
 2.7 Mesh data in
 ----------------
@@ -327,21 +347,43 @@ bank no later than the cycle after it is parked.
 ``rst_n`` resets the core clock domain: the banks, the arbiter, the MSHRs,
 the delayed-access buffer, the sleep controller, the mesh interface and the
 registers. The core's L2 interface and the mesh stop are reset with it, so
-credits restart full on both sides of every channel and no fill for an
-earlier MSHR arrives after it.
+credits restart full on both sides of every channel.
 
 While ``rst_n`` is low, ``core_req_ready``, ``core_rsp_valid``,
 ``mesh_req_valid``, ``mesh_dout_valid``, ``mesh_rsp_credit`` and
 ``mesh_din_credit`` are low. After ``rst_n`` rises, each bank clears the 64
 rows of its tag array in 64 cycles. ``core_req_ready`` rises once all four
 banks are done, no later than 80 cycles after ``rst_n`` rises. The cache is
-then empty, and every line it held, dirty or not, is lost. All registers
-return to their reset values. A register request whose access the core
-domain has already made when ``rst_n`` is asserted keeps its acknowledge
-through the reset and completes with the data read before it, so the
-acknowledge never crosses as a short pulse. A request whose access has not
-been made, or that arrives while the core domain is in reset, is answered
-only after the core domain leaves reset, and then from the reset values.
+then empty, and every line it held, dirty or not, is lost. This holds for the
+first reset after power-up, whatever the tag arrays contain then, and for
+every later reset, and no tag is read before it has been cleared. All
+registers return to their reset values. A register request whose access the
+core domain has already made when ``rst_n`` is asserted keeps its
+acknowledge through the reset and completes with the data read before it,
+so the acknowledge never crosses as a short pulse. A request whose access
+has not been made, or that arrives while the core domain is in reset, is
+answered only after the core domain leaves reset, and then from the reset
+values.
+
+Resetting the mesh stop does not recall a request that has already passed
+it. A data beat or response to a read sent before the reset carries an MSHR
+index that a new miss may hold by the time it arrives. The slice cannot tell
+the two apart, and would answer the new read with the old line and write
+that line into the bank under the new tag. The following rules therefore
+hold for every reset of ``rst_n``:
+
+* ``rst_n`` stays asserted until every data beat and response to a request
+  that the slice sent before the reset has come back to the mesh stop.
+* While ``rst_n`` is asserted, the mesh stop discards these arrivals and
+  passes none of them to the slice. It returns no request or data-out credit
+  to the slice for a request from before the reset.
+* A write-back whose two data beats had not both left the slice when
+  ``rst_n`` fell is dropped on the mesh side, and memory keeps the earlier
+  contents of its line.
+
+Every arrival on ``mesh_rsp_*`` and ``mesh_din_*`` after ``rst_n`` rises
+then belongs to a request sent after the reset. The shortest legal reset is
+therefore set by the longest round trip through the mesh, not by the slice.
 
 5.2 Reset of reg_rst_n
 ----------------------
@@ -381,8 +423,10 @@ A register write during traffic             Takes effect between two cycles.
                                             Requests are never lost. A MODE
                                             write wakes every bank first.
 Read that meets a failed mesh read          Answered with core_rsp_err on
-                                            both beats. A parked read of that
-                                            line replays and misses again.
+                                            both beats, and the line is not
+                                            written into the bank. A parked
+                                            read of that line replays and
+                                            misses again.
 Dirty victim and a later read of its line   The write-back request reaches
                                             the mesh before the read request.
 ==========================================  ===================================
@@ -396,12 +440,19 @@ its line. Requests to different lines keep no order.
 ----------
 
 Tags and data carry SEC-DED codes. A single error in a tag is corrected in
-the tag array and the access is replayed once. A double error in a tag
-invalidates that way, counts in TAG_ERRORS, and answers a read with
-``core_rsp_err`` on both beats. A single error in a data word is corrected
-on the way out and counts in DATA_ERRORS. A double error marks the beat with
-``core_rsp_err`` or ``mesh_dout_err``. A dirty line lost to an invalidated
-tag is not written back.
+the tag array and the access is replayed once, through the arbiter with new
+bus reservations, ahead of every later request to its line. A double error
+in a tag invalidates that way, counts in TAG_ERRORS, and answers a read with
+``core_rsp_err`` on both beats. A fill or write-back that meets a double
+error, and no single one, in its set is not cancelled. It takes the
+invalidated way as an invalid one and writes its line. A fill's read is
+answered only once, from the fill data, and the requests parked on a fill's
+line are released as usual. With a single and a double error in one set, a
+fill or write-back is replayed once instead (Section 7.1). A single error in
+a data word is corrected on the way out and counts in DATA_ERRORS. A double
+error marks the beat with ``core_rsp_err`` or ``mesh_dout_err``. A line lost
+to an invalidated tag is not written back, so a dirty one is lost, and a
+later read of it returns the copy in memory without an error.
 
 7 Bank partition ports
 ======================

@@ -200,8 +200,12 @@ same line         0 to 4  line key A[15:0]             parked     waits
 A read is therefore followed by the next request to its bank two cycles
 later at the earliest, a write or fill four cycles later, and two requests
 to one set are at least four cycles apart. The line window covers stage 4
-because the result is handled in that cycle. A stream to one set runs below
-the full rate.
+because the result is handled in that cycle. From the next cycle on, the
+request's MSHR or its parked DAB entry matches the line, because the line
+matches of the input slots are flip-flops set up from the entries' next
+state. A later request to the line therefore finds one of the two in every
+cycle (R2-2 in the Calvert-L2C design review). A stream to one set runs
+below the full rate.
 
 The arbiter also keeps three reservation tables, shift registers of future
 cycles, for the read bus, the core response register and the write bus. A
@@ -245,10 +249,19 @@ single and double, write or fill     replayed once, the replay finds a clean
                                      set
 ===================================  =========================================
 
+A replay is a new issue through the arbiter. The bank returns no beats for
+a cancelled lookup, so the request's read-bus cycles and credits are
+released at its result. A read or write-back is parked in its own DAB
+entry, which keeps its place ahead of later requests to its line and holds
+the write data, and a fill stays in its MSHR. The replay then reserves its
+bus cycles and credits again (R2-3). A fill or write-back that goes ahead
+past a double error answers nothing itself, so a fill's read keeps its one
+answer from the fill buffer and the fill releases the requests parked on
+its MSHR as usual (R2-6).
+
 An error of three or more bits in one tag word can look like a single error
 that no bit flip corrects, and its request is then replayed each time it
 meets it. A request issued two cycles after a tag write finds the tag
-
 macros busy and is replayed too. A data word with a single error is
 corrected on the way out. A beat with a double error leaves marked, with
 ``core_rsp_err`` to the core or ``mesh_dout_err`` to the mesh.
@@ -273,7 +286,12 @@ When both beats are in, the arbiter issues a fill. Its first issue also
 answers the waiting core read from the fill buffer. The fill buffer's read
 data are registered before they drive the write bus. A failed mesh read is
 answered with ``core_rsp_err`` on both beats through the same response
-cycles, and the MSHR is freed.
+cycles. It issues no bank access, so nothing is written into the bank, and
+the MSHR is freed at its stage 4, which releases the requests parked on it.
+The mesh sends either both data beats or one failed response for a read,
+never both, and memory answers a line that was written with
+``mesh_dout_err`` as a failed read (interface datasheet, Sections 2.5 and
+2.6, R2-5).
 
 A fill reads the set's tags, picks the victim (the hit way, else the first
 invalid way, else the PLRU way) and writes the two beats and the new tag. A
@@ -429,16 +447,22 @@ about 30 ps after the registers, which the tag-read path pays.
 Each reset is asserted asynchronously and released through ``l2c_reset_sync``
 in its own domain, two edges of its clock after the pin rises. The banks take
 ``rst_n`` from the top's synchronizer and register it once more before it fans
-out. After the release each bank writes zero rows into its tag macros and
-clears the PLRU bits, one set per cycle, so the PLRU flip-flops need no reset
-of their own. In the bank smoke test (``tests/unit/run_bank_smoke.sh``)
+out. After every release, the first after power-up included, each bank
+writes zero rows into its tag macros and clears the PLRU bits, one set per
+cycle, so the PLRU flip-flops need no reset of their own. The all-zero word
+is an invalid way with correct check bits, and ``core_req_ready`` stays low
+until all four banks are done, so no tag is read before it is written
+(R2-1). In the bank smoke test (``tests/unit/run_bank_smoke.sh``)
 ``init_done`` rises 66 cycles after ``rst_n``. All other flip-flops have a
 synchronous reset or none, because the kit's scan flip-flops have no
 asynchronous reset. No port accepts a transfer while the logic behind it is in
 reset. ``rst_n`` resets the core clock domain together with the core's L2
 interface and the mesh stop, so credits restart full on both sides of each
-channel (DR-8). ``reg_rst_n`` resets only the register port. What each reset
-does alone is specified in the interface datasheet, Section 5.
+channel (DR-8). A reset of the stop does not recall a request already past
+it, so ``rst_n`` stays asserted until every response to an earlier request
+has come back to the stop, which discards them (R2-4). ``reg_rst_n`` resets
+only the register port. What each reset does alone is specified in the
+interface datasheet, Section 5.
 
 The register port is the only crossing. Its four-phase request and
 acknowledge each pass through an ``l2c_sync``, and address and data are held
@@ -807,7 +831,9 @@ take them as follows:
 * A victim's write-back request leaves in the cycle of its eviction, on a
   credit held since issue.
 * A reset of ``rst_n`` drops the requests inside the mesh stop, and the memory
-  keeps its contents.
+  keeps its contents. Nothing sent before the reset comes back after it, so
+  the model takes the drain rule of the interface datasheet, Section 5.1, as
+  one step and does not check it.
 * A request that finds the buses or credits taken waits in the input register
   and is not parked.
 * A read that misses on a line with an MSHR waits for that MSHR, and with
@@ -817,3 +843,85 @@ The pipeline model answers the core from the fill buffer in the cycles of a
 read's beats, while the top's RTL uses the core response cycles T+4 and T+5
 (Section 3.1), so that timing is not what the model checked. The pipeline
 model has one way per set, one MSHR and at most three core requests a run.
+
+13 Verification
+===============
+
+The slice is checked at its ports against the interface datasheet. The
+reference model (``model/l2c_model.py``) gives the outcome of each request
+in acceptance order, with uncorrectable errors, failed mesh reads and
+resets, and its own tests run under ``pytest``. The Murphi models check the
+ordering and replay rules (Section 12). The bank and top smoke tests in
+``tests/unit`` are for debugging. The top-level testbench drives the slice
+only through its ports, with models of the core, the mesh stop and the
+register master, and its runs are listed in the Calvert-L2C top-level
+testbench document, Section 2. The four-state reset test and the scan shift
+check (Section 10) complete the set.
+
+13.1 Cases of the second review of the plan
+-------------------------------------------
+
+A second review of the plan raised six cases, listed as R2-1 to R2-6 in the
+Calvert-L2C design review. Each has a directed testbench run, which must
+show the rule below on the RTL. The runs are in ``tests/run_bench.sh``, and
+all six pass on this checkout (testbench document, Section 5). They are not
+in the sign-off's list of bench runs, which holds at most twelve.
+
+=====  ===============  ====================================================
+Case   Run              Check
+=====  ===============  ====================================================
+R2-1   test=power_up    The tag macros start with random words, valid and
+                        dirty ones among them, and a later rst_n comes with
+                        16 sets of every bank full of dirty lines.
+                        core_req_ready must stay low until all 64 rows of
+                        the eight tag macros have been written, and rise
+                        within 80 cycles. Every line that the old tags name,
+                        and one more line in each set, must miss and be read
+                        from memory, and no write-back may leave.
+R2-2   test=line_race   A read and a write-back of one absent line are sent
+                        0 to 8 idle cycles apart, in both orders and with a
+                        second read after the write-back, at mesh latencies
+                        that move the fill across them. Each read must
+                        return the data due by acceptance order, each line
+                        must be held in one way only, and each must be
+                        written back once, with its newest data, when its
+                        set is refilled.
+R2-3   test=tag_replay  A read in bank 0 meets a single tag error, and a
+                        read in another bank follows 1 to 8 cycles later. A
+                        write-back of a present line, and one of an absent
+                        line, meet a single tag error, and a read of the
+                        line follows 0 to 6 cycles later. Every read must
+                        return its own data without an error, no mesh read
+                        may leave for a present line, and TAG_ERRORS must
+                        count each error once.
+R2-4   test=reset_mesh  rst_n falls with mesh reads and write-backs past the
+                        mesh stop, in three rounds. The testbench holds
+                        rst_n low until their answers have come back and
+                        been discarded. New misses then reuse the MSHR
+                        indices and must return their own lines, and no data
+                        beat or response may arrive for an index with no
+                        read open since the reset.
+R2-5   test=mesh_fail   30 failed reads, more than there are MSHRs, with
+                        reads and write-backs of their lines parked behind
+                        them. Each failed read must be answered with
+                        core_rsp_err on both beats and install nothing,
+                        MESH_ERRORS must count 30, and later reads must miss
+                        again. A victim leaves with mesh_dout_err, and two
+                        later reads of it must be answered as failed.
+R2-6   test=tag_double  A fill meets a double tag error in another way of
+                        its set with two reads parked on its line, a fill
+                        meets a single and a double error, and a write-back
+                        hit and a write-back miss meet a double error in
+                        another way. No fill may be cancelled or answered
+                        twice, the parked reads must hit, the written lines
+                        must reach memory once with their data when the sets
+                        are refilled, and the lines lost to the errors
+                        never.
+=====  ===============  ====================================================
+
+The reference model gives the outcomes after a reset (R2-1, R2-4), of
+failed reads and of lines written with ``mesh_dout_err`` (R2-5), and of
+double tag errors met by reads and write-backs (R2-6), as requests in order
+(``model/tests``). It has no timing and no mesh, so it cannot show the races
+of R2-2 and R2-3, the drain of R2-4 or an error that falls between a miss
+and its fill, and it takes the drain rule as given.

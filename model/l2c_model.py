@@ -7,6 +7,15 @@
 The cache model serves requests one at a time in acceptance order, which is
 the outcome the ordering rules of the interface datasheet (Section 6) ask
 for. The sleep controller model steps once per core clock cycle.
+
+The cache model also holds the outcomes of uncorrectable tag and data errors,
+failed mesh reads and resets of rst_n. It has no timing and no mesh, so it
+cannot express the rules that rest on them. A reset here takes effect
+between two requests and nothing sent before it comes back after it, which
+is the drain rule of the interface datasheet, Section 5.1, taken as given. A
+read that misses and its fill are one step, so an error cannot fall between
+them. Single tag and data errors are corrected or replayed without a change
+of outcome and are not modelled.
 """
 
 from dataclasses import dataclass, field
@@ -161,32 +170,57 @@ def initial_line(addr):
     return value
 
 
+NO_ERROR = (False, False)
+BOTH_BEATS = (True, True)
+
+
 @dataclass
 class Way:
     valid: bool = False
     dirty: bool = False
     tag: int = 0
     data: int = 0
+    tag_double: bool = False
+    beat_errors: tuple = NO_ERROR
 
 
 @dataclass
 class Outcome:
-    """What one request did: hit or miss, the way taken and a dirty victim."""
+    """What one request did: hit or miss, the way taken and a dirty victim.
+
+    error holds core_rsp_err for beats 0 and 1 of a read. A read answered
+    with an error on both beats, with no way taken, has hit False and way
+    None.
+    """
 
     hit: bool
     way: int
     data: int = None
     victim: int = None
+    error: tuple = NO_ERROR
 
 
 @dataclass
 class Cache:
+    """Cache and memory.
+
+    failed holds the lines that memory answers as failed reads. A line enters
+    it by fail_line or when it is written back with mesh_dout_err on a beat,
+    and leaves it when it is written back with both beats free of errors.
+    The counters are those of HIT_COUNT, MISS_COUNT, MESH_ERRORS[15:0] and the
+    uncorrectable halves of TAG_ERRORS and DATA_ERRORS.
+    """
+
     memory: dict = field(default_factory=dict)
     sets: dict = field(default_factory=dict)
     plru: dict = field(default_factory=dict)
     writebacks: list = field(default_factory=list)
+    failed: set = field(default_factory=set)
     hits: int = 0
     misses: int = 0
+    failed_reads: int = 0
+    tag_uncorrectable: int = 0
+    data_uncorrectable: int = 0
 
     def _set(self, bank, set_index):
         key = (bank, set_index)
@@ -215,17 +249,44 @@ class Cache:
             victim = join(bank, set_index, ways[index].tag)
             self.memory[victim] = ways[index].data
             self.writebacks.append(victim)
+            errors = ways[index].beat_errors
+            self.data_uncorrectable += sum(errors)
+            if any(errors):
+                self.failed.add(victim)
+            else:
+                self.failed.discard(victim)
         return index, victim
+
+    def _invalidate_double(self, ways):
+        """Invalidate every way with a double tag error, True if there was one.
+
+        The lost lines are not written back, dirty or not.
+        """
+        found = False
+        for index, way in enumerate(ways):
+            if way.tag_double:
+                ways[index] = Way()
+                found = True
+        if found:
+            self.tag_uncorrectable += 1
+        return found
 
     def read(self, addr):
         bank, set_index, tag = split(addr)
         ways, plru = self._set(bank, set_index)
+        if self._invalidate_double(ways):
+            return Outcome(False, None, None, None, BOTH_BEATS)
         index = self._lookup(ways, tag)
         if index is not None:
             self.hits += 1
             plru.touch(index)
-            return Outcome(True, index, ways[index].data)
+            errors = ways[index].beat_errors
+            self.data_uncorrectable += sum(errors)
+            return Outcome(True, index, ways[index].data, None, errors)
         self.misses += 1
+        if addr in self.failed:
+            self.failed_reads += 1
+            return Outcome(False, None, None, None, BOTH_BEATS)
         data = self.memory_line(addr)
         index, victim = self._allocate(bank, set_index, ways, plru)
         ways[index] = Way(True, False, tag, data)
@@ -235,11 +296,11 @@ class Cache:
     def writeback(self, addr, data):
         bank, set_index, tag = split(addr)
         ways, plru = self._set(bank, set_index)
+        self._invalidate_double(ways)
         index = self._lookup(ways, tag)
         if index is not None:
             self.hits += 1
-            ways[index].data = data
-            ways[index].dirty = True
+            ways[index] = Way(True, True, tag, data)
             plru.touch(index)
             return Outcome(True, index)
         self.misses += 1
@@ -248,14 +309,63 @@ class Cache:
         plru.touch(index)
         return Outcome(False, index, None, victim)
 
+    # Error and reset events between requests
+
+    def fail_line(self, addr):
+        """Memory answers reads of the line as failed from now on."""
+        split(addr)
+        self.failed.add(addr)
+
+    def corrupt_tag(self, bank, set_index, way):
+        """A double error in one tag word."""
+        ways, _ = self._set(bank, set_index)
+        ways[way].tag_double = True
+
+    def corrupt_data(self, addr, beat):
+        """A double error in one beat of a line held in the cache."""
+        bank, set_index, tag = split(addr)
+        ways, _ = self._set(bank, set_index)
+        index = self._lookup(ways, tag)
+        if index is None:
+            raise ValueError(f"line {addr:#x} is not in the cache")
+        errors = list(ways[index].beat_errors)
+        errors[beat] = True
+        ways[index].beat_errors = tuple(errors)
+
+    def reset(self):
+        """rst_n: every line is lost, dirty or not, and the counters clear.
+
+        Memory keeps its contents and its failed lines.
+        """
+        self.sets.clear()
+        self.plru.clear()
+        self.hits = 0
+        self.misses = 0
+        self.failed_reads = 0
+        self.tag_uncorrectable = 0
+        self.data_uncorrectable = 0
+
     def run(self, requests):
-        """Outcomes of ('read', addr) and ('writeback', addr, data) in order."""
+        """Outcomes of ('read', addr) and ('writeback', addr, data) in order.
+
+        ('reset',), ('fail_line', addr), ('corrupt_tag', bank, set, way) and
+        ('corrupt_data', addr, beat) are events between requests and give no
+        outcome.
+        """
+        events = {
+            "reset": self.reset,
+            "fail_line": self.fail_line,
+            "corrupt_tag": self.corrupt_tag,
+            "corrupt_data": self.corrupt_data,
+        }
         outcomes = []
         for request in requests:
             if request[0] == "read":
                 outcomes.append(self.read(request[1]))
             elif request[0] == "writeback":
                 outcomes.append(self.writeback(request[1], request[2]))
+            elif request[0] in events:
+                events[request[0]](*request[1:])
             else:
                 raise ValueError(f"unknown request {request[0]!r}")
         return outcomes
