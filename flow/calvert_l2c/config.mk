@@ -104,9 +104,6 @@ export SRAM_HOLD_MARGIN      = 20
 # own margins and barred cells, so the hook gets copies of them. It aims
 # 10 ps past zero, since sign-off read 7 ps less setup slack than the
 # flow's own extraction (top-signoff-1).
-# With M7 straps every 5.4 um, the strip's global routing closes only after
-# 24 or more of its congestion rounds (top-grt-5 stopped at the stock 30).
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/tools/route_repair.tcl
 export ROUTE_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTE_DONT_USE        = $(DONT_USE_CELLS)

@@ -33,13 +33,6 @@ puts "cts_post: [dict size $leaves] leaf nets on the register trees"
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set units [$block getDbUnitsPerMicron]
 set sram_count 0
-# Each gate drives one SRAM clock pin of 25 fF, which an ICGx1 passed with a
-# slew of 0.45 ns at SS, over the 0.32 ns limit (top-signoff-5).
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-foreach {inst_name gate_name sram_clock} [concat {*}$::sram_gates] {
-  [$block findInst $gate_name] swapMaster $gate_master
-}
-
 set done {}
 foreach {inst_name gate_name sram_clock} [concat {*}$::sram_gates] {
   if {[dict exists $done $inst_name]} {
