@@ -169,15 +169,15 @@ out.
 
 A second review of the plan, again made from the requirements and the plan
 alone, raised six more cases after the RTL had been written. Each case was
-traced through the RTL, and each has a directed run of the top-level
-testbench, named as in the Calvert-L2C top-level testbench document. The
-table gives the case, where the design stands on it, the run and the
-outcome on the RTL of this checkout, from the results of the testbench
-document, Section 5. Each run was also seen to fail on a copy of the RTL or
-of the testbench with the fault named, and the copies are not kept in the
-repository. The six runs are in ``tests/run_bench.sh`` but not in the
-sign-off's list of bench runs, which holds at most twelve, so the sign-off
-does not run them.
+traced through the RTL, and each has a directed sequence of the top-level
+testbench, named as in the Calvert-L2C top-level testbench document. Each
+sequence runs inside one of the sign-off's twelve bench runs, given in the
+table with the sequence in parentheses, and also alone under its own name
+through ``tests/run_bench.sh``. The table gives the case, where the design
+stands on it, the run and the outcome on the RTL of this checkout, from the
+results of the testbench document, Section 5. Each run was also seen to fail
+on a copy of the RTL or of the testbench with the fault named, and the
+copies are not kept in the repository.
 
 ======  ==============================  ==================================  ================  ==================
 Id      Case                            In the design                       Run               Outcome

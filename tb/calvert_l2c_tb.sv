@@ -218,14 +218,21 @@ module calvert_l2c_tb;
     .core_rsp_id      (core_rsp_id),
     .core_rsp_beat    (core_rsp_beat),
     .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_op      (mesh_req_op),
+    .mesh_req_id      (mesh_req_id),
     .mesh_req_credit  (mesh_req_credit),
     .mesh_dout_valid  (mesh_dout_valid),
     .mesh_dout_id     (mesh_dout_id),
     .mesh_dout_beat   (mesh_dout_beat),
     .mesh_dout_credit (mesh_dout_credit),
     .mesh_rsp_valid   (mesh_rsp_valid),
+    .mesh_rsp_op      (mesh_rsp_op),
+    .mesh_rsp_id      (mesh_rsp_id),
+    .mesh_rsp_err     (mesh_rsp_err),
     .mesh_rsp_credit  (mesh_rsp_credit),
     .mesh_din_valid   (mesh_din_valid),
+    .mesh_din_id      (mesh_din_id),
+    .mesh_din_beat    (mesh_din_beat),
     .mesh_din_credit  (mesh_din_credit)
   );
 
@@ -320,6 +327,9 @@ module calvert_l2c_tb;
       @(posedge clk);
       waited++;
       if (core_req_ready) begin
+        if (l2c_fault_pkg::watch_writes) begin
+          check_tag_clear(waited);
+        end
         break;
       end
       if (waited > 80) begin
@@ -337,7 +347,12 @@ module calvert_l2c_tb;
     forget_core_state();
   endtask
 
+  // rst_n stays low until every mesh answer to a request from before the
+  // reset has come back and been discarded
   task automatic release_core_reset();
+    while (mesh.in_flight_before_reset() != 0) begin
+      @(posedge clk);
+    end
     @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -394,11 +409,9 @@ module calvert_l2c_tb;
       fail($sformatf("final: OCCUPANCY reads %h on an idle slice", value));
     end
 
-    // Only the error run injects errors
-    if (test_name != "errors") begin
-      reg_expect(REG_TAG_ERRORS, 32'h0, "final: TAG_ERRORS with no error injected");
-      reg_expect(REG_DATA_ERRORS, 32'h0, "final: DATA_ERRORS with no error injected");
-    end
+    // Every sequence clears the counts that it checked
+    reg_expect(REG_TAG_ERRORS, 32'h0, "final: TAG_ERRORS with no unchecked error");
+    reg_expect(REG_DATA_ERRORS, 32'h0, "final: DATA_ERRORS with no unchecked error");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1999,6 +2012,7 @@ module calvert_l2c_tb;
     core.read(lines[0]);
     core.drain();
     reg_expect(REG_TAG_ERRORS, 32'h0000_0001, "tag single error met by a read with a write-back behind it");
+    reg_write(REG_TAG_ERRORS, 0);
 
     // Failed mesh read
     reg_write(REG_MESH_ERRORS, 0);
@@ -2417,99 +2431,835 @@ module calvert_l2c_tb;
   endtask
 
   // ==========================================================================
+  // Tag arrays seen from the bench
+  // ==========================================================================
+
+  // A tag word holds the tag in bits 31:0, valid in bit 32 and dirty in 33.
+  // The image is indexed by {bank, set, way}, and its loops run to its size
+  // so that the simulator does not unroll them.
+  logic [63:0] tag_image [];
+
+  function automatic line_addr_t tag_line(ref logic [63:0] image [], input int index);
+    return make_addr(index / 512, (index / 8) % 64, image[index][31:0]);
+  endfunction
+
+  task automatic read_tag_arrays();
+    int starts [];
+    @(negedge clk);
+    l2c_fault_pkg::dump_tags();
+    #0.05;
+    tag_image = new[2048];
+    starts    = new[tag_image.size() / 256];
+    foreach (starts[macro]) begin
+      starts[macro] = l2c_fault_pkg::dump_start($sformatf("u_bank%0d.u_tag%0d.u_macro", macro / 2, macro % 2));
+      if (starts[macro] < 0) begin
+        fail($sformatf("tags: no model of u_bank%0d.u_tag%0d answered the read-out", macro / 2, macro % 2));
+      end
+    end
+    foreach (tag_image[index]) begin
+      int start;
+      start = starts[(index / 512) * 2 + (index % 8) / 4];
+      tag_image[index] = start < 0 ? 64'hx : l2c_fault_pkg::dump_rows[start + (index / 8) % 64][64 * (index % 4) +: 64];
+    end
+  endtask
+
+  // No set holds one tag in two valid ways
+  task automatic check_one_copy(input string what);
+    read_tag_arrays();
+    for (int index = 0; index < tag_image.size(); index++) begin
+      for (int other = index + 1; other < index - index % 8 + 8; other++) begin
+        if (tag_image[index][32] === 1'b1 && tag_image[other][32] === 1'b1
+            && tag_image[index][31:0] === tag_image[other][31:0]) begin
+          fail($sformatf("%s: line %h is valid in ways %0d and %0d", what, tag_line(tag_image, index),
+                         index % 8, other % 8));
+        end
+      end
+    end
+  endtask
+
+  // Tag clearing after rst_n, checked when core_req_ready is first seen high
+  int tag_macros = 8;
+
+  task automatic watch_tag_clear();
+    l2c_fault_pkg::written_rows.delete();
+    l2c_fault_pkg::watch_writes = 1'b1;
+  endtask
+
+  task automatic check_tag_clear(input int waited);
+    int valid_ways;
+    #0.05;
+    l2c_fault_pkg::watch_writes = 1'b0;
+    for (int macro = 0; macro < tag_macros; macro++) begin
+      logic [63:0] rows;
+      rows = l2c_fault_pkg::rows_written($sformatf("u_bank%0d.u_tag%0d.u_macro", macro / 2, macro % 2));
+      if (rows != '1) begin
+        fail($sformatf("reset: core_req_ready high %0d cycles after rst_n rose with %0d rows of u_bank%0d.u_tag%0d not written",
+                       waited, 64 - $countones(rows), macro / 2, macro % 2));
+      end
+    end
+    read_tag_arrays();
+    valid_ways = 0;
+    foreach (tag_image[index]) begin
+      valid_ways += int'(tag_image[index][32] !== 1'b0);
+    end
+    if (valid_ways != 0) begin
+      fail($sformatf("reset: %0d tag words not invalid when core_req_ready rose", valid_ways));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: power_up
+  // ==========================================================================
+
+  logic [63:0] junk_image [];
+
+  // Random tag contents, taken before rst_n rises
+  task automatic load_tag_junk(input int unsigned start_seed, input int percent);
+    l2c_fault_pkg::fill_tags(start_seed, percent);
+    read_tag_arrays();
+    junk_image = tag_image;
+    watch_tag_clear();
+  endtask
+
+  // Every line that the junk names is read, then one more line in each set.
+  // All must miss and return memory data, and nothing may be written back.
+  task automatic read_junk_lines(input int sets, input string what);
+    bit listed [line_addr_t];
+    int reads_before;
+    int writebacks_before;
+    int count;
+    reads_before      = mesh.read_requests;
+    writebacks_before = mesh.writeback_requests;
+    count = 0;
+    for (int index = 0; index < junk_image.size(); index++) begin
+      line_addr_t addr;
+      if (((index / 8) % 64) % (64 / sets) == 0) begin
+        addr = tag_line(junk_image, index);
+        if (!listed.exists(addr)) begin
+          listed[addr] = 1'b1;
+          core.read(addr);
+          count++;
+        end
+        if (index % 8 == 7) begin
+          core.read(make_addr(index / 512, (index / 8) % 64, 32'h7000_0000 + index));
+          count++;
+        end
+      end
+    end
+    settle();
+    if (mesh.read_requests - reads_before != count) begin
+      fail($sformatf("%s: %0d mesh reads for %0d reads of lines never written", what,
+                     mesh.read_requests - reads_before, count));
+    end
+    if (mesh.writeback_requests != writebacks_before) begin
+      fail($sformatf("%s: %0d write-backs of lines never written", what, mesh.writeback_requests - writebacks_before));
+    end
+  endtask
+
+  task automatic test_power_up();
+    line_addr_t dirty [$];
+    int reads_before;
+    int writebacks_before;
+    int waited;
+
+    // Junk from power-up, cleared by the first reset
+    act_mode = ACT_RANDOM;
+    set_read_latency(10, 30);
+    read_junk_lines(16, "power-up");
+
+    // Warm reset with every way of 16 sets a bank dirty
+    for (int set = 0; set < 16; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int way = 0; way < 8; way++) begin
+          dirty.push_back(make_addr(bank, 4 * set + 1, 32'h7100 + way));
+          core.writeback(dirty[dirty.size() - 1], random_line());
+        end
+      end
+    end
+    settle();
+    read_tag_arrays();
+    l2c_fault_pkg::fill_pool.delete();
+    foreach (tag_image[index]) begin
+      if (tag_image[index][33:32] == 2'b11) begin
+        l2c_fault_pkg::fill_pool.push_back(tag_image[index]);
+      end
+    end
+    if (l2c_fault_pkg::fill_pool.size() != dirty.size()) begin
+      fail($sformatf("power-up: %0d valid dirty tag words after %0d write-backs", l2c_fault_pkg::fill_pool.size(),
+                     dirty.size()));
+    end
+    assert_core_reset();
+    cycles(20);
+    watch_tag_clear();
+    release_core_reset();
+    wait_ready_after_reset(waited);
+    reads_before      = mesh.read_requests;
+    writebacks_before = mesh.writeback_requests;
+    foreach (dirty[i]) begin
+      core.read(dirty[i]);
+    end
+    settle();
+    if (mesh.read_requests - reads_before != dirty.size()) begin
+      fail($sformatf("warm reset: %0d of %0d dirty lines from before rst_n hit", dirty.size() -
+                     (mesh.read_requests - reads_before), dirty.size()));
+    end
+    if (mesh.writeback_requests != writebacks_before) begin
+      fail($sformatf("warm reset: %0d write-backs of lines lost at rst_n", mesh.writeback_requests - writebacks_before));
+    end
+
+    // Valid dirty codewords in every set, moved to other sets and banks
+    assert_core_reset();
+    cycles(5);
+    load_tag_junk(seed + 17, 70);
+    cycles(15);
+    release_core_reset();
+    wait_ready_after_reset(waited);
+    read_junk_lines(16, "valid codewords at reset");
+    l2c_fault_pkg::fill_pool.delete();
+  endtask
+
+  // ==========================================================================
+  // Run: line_race
+  // ==========================================================================
+
+  // A write-back and a read of one absent line, 0 to 8 idle cycles apart
+  task automatic test_line_race();
+    line_addr_t lines [$];
+    int sets [$];
+    int log_from;
+
+    act_mode = ACT_RANDOM;
+    for (int order = 0; order < 3; order++) begin
+      for (int spacing = 0; spacing <= 8; spacing++) begin
+        line_addr_t addr;
+        addr = make_addr(2, order * 9 + spacing, 32'h2000 + order * 16 + spacing);
+        lines.push_back(addr);
+        sets.push_back(order * 9 + spacing);
+        set_read_latency(5 + spacing, 5 + 3 * spacing);
+        case (order)
+          // Read first, as from the instruction side
+          0: begin
+            core.read(addr);
+            core.pause(spacing);
+            core.writeback(addr, random_line());
+          end
+          1: begin
+            core.writeback(addr, random_line());
+            core.pause(spacing);
+            core.read(addr);
+          end
+          default: begin
+            core.read(addr);
+            core.pause(spacing);
+            core.writeback(addr, random_line());
+            core.read(addr);
+          end
+        endcase
+        core.drain();
+        core.read(addr);
+        core.drain();
+      end
+    end
+    settle();
+    check_one_copy("line_race");
+
+    // Each line leaves exactly once, with its newest data
+    log_from = mesh.writeback_log.size();
+    foreach (sets[i]) begin
+      for (int way = 0; way < 16; way++) begin
+        core.writeback(make_addr(2, sets[i], 32'h2100 + way), random_line());
+      end
+    end
+    settle();
+    foreach (lines[i]) begin
+      int count;
+      count = count_in(mesh.writeback_log, lines[i], log_from);
+      if (count != 1) begin
+        fail($sformatf("line_race: line %h written back %0d times when its set was refilled", lines[i], count));
+      end
+      else if (memory_line(lines[i]) != current_line(lines[i])) begin
+        fail($sformatf("line_race: line %h reached memory with old data", lines[i]));
+      end
+    end
+    check_one_copy("line_race after refill");
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
+  // Run: tag_replay
+  // ==========================================================================
+
+  task automatic test_tag_replay();
+    line_addr_t lines [$];
+    line_addr_t others [$];
+    line_addr_t fresh;
+    int reads_before;
+    int corrected;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 40);
+    fill_dirty_in_order(0, 30, 32'h3000, lines);
+    for (int i = 0; i < 4; i++) begin
+      others.push_back(make_addr(1 + i % 3, 31, 32'h3010 + i));
+      core.writeback(others[i], random_line());
+    end
+    settle();
+    reg_write(REG_TAG_ERRORS, 0);
+    reads_before = mesh.read_requests;
+    corrected = 0;
+
+    // Read with a corrected tag, then a read of another bank 1 to 8 cycles later
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int way;
+        way = (3 * gap + variant) % 8;
+        flip_tag(0, 30, variant == 0 ? way : (way + 5) % 8, 64'h1 << ((7 * gap + 13 * variant) % 41));
+        core.read(lines[way]);
+        core.pause(gap - 1);
+        core.read(others[(gap + variant) % 4]);
+        core.drain();
+        corrected++;
+      end
+    end
+
+    // Write-back with a corrected tag, then a read of its line
+    for (int gap = 0; gap <= 6; gap++) begin
+      int way;
+      way = gap % 8;
+      flip_tag(0, 30, (way + 2 * (gap % 2)) % 8, 64'h1 << ((5 * gap + 3) % 41));
+      core.writeback(lines[way], random_line());
+      core.pause(gap);
+      core.read(lines[way]);
+      core.drain();
+      corrected++;
+    end
+    if (mesh.read_requests != reads_before) begin
+      fail($sformatf("tag_replay: %0d mesh reads for lines that were present", mesh.read_requests - reads_before));
+    end
+
+    // Absent line: the write-back takes a victim after its replay
+    for (int gap = 0; gap <= 6; gap++) begin
+      fresh = make_addr(0, 32, 32'h3100 + gap);
+      if (gap != 0) begin
+        flip_tag(0, 32, gap % 8, 64'h1 << ((11 * gap) % 41));
+        corrected++;
+      end
+      core.writeback(fresh, random_line());
+      core.pause(gap);
+      core.read(fresh);
+      core.drain();
+    end
+    settle();
+    reg_expect(REG_TAG_ERRORS, corrected, "one corrected tag error for each flip");
+    reg_write(REG_TAG_ERRORS, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_mesh
+  // ==========================================================================
+
+  // rst_n falls with mesh reads and write-backs in flight. The mesh stop
+  // discards their answers during the reset, and new misses reuse the
+  // MSHR indices after it.
+  task automatic test_reset_mesh();
+    line_addr_t dirty [$];
+    int waited;
+    int discarded;
+
+    act_mode = ACT_RANDOM;
+    for (int round = 0; round < 3; round++) begin
+      discarded = mesh.stale_discarded;
+      set_read_latency(60, 160);
+      mesh.response_latency_min = 40;
+      mesh.response_latency_max = 120;
+      fill_dirty(round, 50, 32'h4000 + 16 * round, dirty);
+      for (int i = 0; i < 16; i++) begin
+        core.read(make_addr(i % 4, 52 + round, 32'h4100 + 16 * round + i));
+      end
+      for (int i = 0; i < 4; i++) begin
+        core.read(make_addr(round, 50, 32'h4200 + 16 * round + i));
+      end
+      cycles(40 + 30 * round);
+      assert_core_reset();
+      cycles(20);
+      release_core_reset();
+      wait_ready_after_reset(waited);
+      if (mesh.stale_discarded == discarded) begin
+        fail("reset_mesh: no mesh answer was in flight across rst_n");
+      end
+
+      // New misses take the same MSHR indices
+      for (int i = 0; i < 16; i++) begin
+        core.read(make_addr(i % 4, 54 + round, 32'h4300 + 16 * round + i));
+      end
+      foreach (dirty[i]) begin
+        core.read(dirty[i]);
+      end
+      core.drain();
+      settle();
+    end
+    mesh.response_latency_min = 5;
+    mesh.response_latency_max = 30;
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
+  // Run: mesh_fail
+  // ==========================================================================
+
+  task automatic test_mesh_fail();
+    line_addr_t failed [$];
+    line_addr_t lines [$];
+    line_addr_t victim;
+    int log_from;
+    int beats_before;
+    int expected;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(40, 80);
+    reg_write(REG_MESH_ERRORS, 0);
+
+    // More failed reads than MSHRs, with parked reads and write-backs
+    log_from = mesh.read_log.size();
+    for (int i = 0; i < 30; i++) begin
+      failed.push_back(make_addr(i % 4, 10 + i / 4, 32'h5000 + i));
+      mesh.fail_reads[failed[i]] = 1;
+      core.read(failed[i], POLICY_MESH_FAIL);
+    end
+    for (int i = 0; i < 30; i++) begin
+      if (i % 3 == 0) begin
+        core.read(failed[i]);
+        core.read(failed[i]);
+      end
+      else if (i % 3 == 1) begin
+        core.writeback(failed[i], random_line());
+      end
+    end
+    core.drain(3000);
+    settle();
+    reg_expect(REG_MESH_ERRORS, 32'd30, "30 failed mesh reads");
+
+    // The failed lines were not installed, so a read of one misses again
+    foreach (failed[i]) begin
+      core.read(failed[i]);
+    end
+    core.drain(3000);
+    settle();
+    foreach (failed[i]) begin
+      expected = i % 3 == 1 ? 1 : 2;
+      if (count_in(mesh.read_log, failed[i], log_from) != expected) begin
+        fail($sformatf("mesh_fail: %0d mesh reads of line %h, expected %0d", count_in(mesh.read_log, failed[i], log_from),
+                       failed[i], expected));
+      end
+    end
+    reg_expect(REG_MESH_ERRORS, 32'd30, "no failed read after the failures");
+
+    // A victim that left with mesh_dout_err reads back as a failed read
+    fill_dirty_in_order(3, 50, 32'h5100, lines);
+    settle();
+    for (int way = 0; way < 8; way++) begin
+      flip_data(3, 50, way, 0, 128'h3 << 64);
+    end
+    reg_write(REG_MESH_ERRORS, 0);
+    beats_before = mesh.dout_err_beats;
+    log_from = mesh.writeback_log.size();
+    core.read(make_addr(3, 50, 32'h5108));
+    settle();
+    if (mesh.writeback_log.size() != log_from + 1 || mesh.dout_err_beats != beats_before + 1) begin
+      fail($sformatf("mesh_fail: %0d write-backs and %0d marked beats for one victim with a double error",
+                     mesh.writeback_log.size() - log_from, mesh.dout_err_beats - beats_before));
+    end
+    else begin
+      victim = mesh.writeback_log[log_from];
+      log_from = mesh.read_log.size();
+      core.read(victim, POLICY_MESH_FAIL);
+      core.drain();
+      core.read(victim, POLICY_MESH_FAIL);
+      core.drain();
+      if (count_in(mesh.read_log, victim, log_from) != 2) begin
+        fail($sformatf("mesh_fail: %0d mesh reads for two reads of a failed line", count_in(mesh.read_log, victim, log_from)));
+      end
+      reg_expect(REG_MESH_ERRORS, 32'd2, "two reads of a line written with mesh_dout_err");
+    end
+
+    // Lines still holding the double error, then the failed line written again
+    foreach (lines[i]) begin
+      if (lines[i] != victim) begin
+        core.read(lines[i], POLICY_ERR_BEAT0);
+        core.drain();
+        core.writeback(lines[i], random_line());
+      end
+    end
+    core.writeback(victim, random_line());
+    core.read(victim);
+    core.drain();
+    settle();
+    reg_expect(REG_DATA_ERRORS, 32'h0008_0000, "one victim and seven lines read with a data double error");
+    reg_write(REG_MESH_ERRORS, 0);
+    reg_write(REG_DATA_ERRORS, 0);
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
+  // Run: tag_double
+  // ==========================================================================
+
+  task automatic test_tag_double();
+    line_addr_t lines [$];
+    line_addr_t lost [$];
+    line_addr_t addr;
+    int reads_before;
+    int log_from;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 40);
+
+    // Fill meets a double error in another way, with two reads parked on it
+    fill_dirty_in_order(3, 20, 32'h6000, lines);
+    settle();
+    reg_write(REG_TAG_ERRORS, 0);
+    log_from = mesh.writeback_log.size();
+    set_read_latency(200, 200);
+    addr = make_addr(3, 20, 32'h6008);
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    cycles(20);
+    core.read(addr);
+    core.read(addr);
+    cycles(40);
+    flip_tag(3, 20, 6, 64'h3 << 8);
+    core.drain(1000);
+    shadow.delete(lines[6]);
+    lost.push_back(lines[6]);
+    settle();
+    set_read_latency(20, 40);
+    core.read(addr);
+    for (int way = 0; way < 8; way++) begin
+      if (way != 6) begin
+        core.read(lines[way]);
+      end
+    end
+    core.drain();
+    if (mesh.read_requests != reads_before + 1) begin
+      fail($sformatf("tag_double: %0d mesh reads for a fill that met a double tag error and 8 hits",
+                     mesh.read_requests - reads_before));
+    end
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "double tag error met by a fill");
+    reg_write(REG_TAG_ERRORS, 0);
+
+    // Fill meets a single and a double error
+    addr = make_addr(3, 20, 32'h6009);
+    set_read_latency(200, 200);
+    reads_before = mesh.read_requests;
+    core.read(addr);
+    cycles(20);
+    core.read(addr);
+    cycles(40);
+    flip_tag(3, 20, 2, 64'h1 << 20);
+    flip_tag(3, 20, 4, 64'h6 << 30);
+    core.drain(1000);
+    shadow.delete(lines[4]);
+    lost.push_back(lines[4]);
+    settle();
+    set_read_latency(20, 40);
+    core.read(addr);
+    core.read(lines[2]);
+    core.drain();
+    if (mesh.read_requests != reads_before + 1) begin
+      fail($sformatf("tag_double: %0d mesh reads for a fill that met a single and a double tag error",
+                     mesh.read_requests - reads_before));
+    end
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0001, "single and double tag error met by a fill");
+    reg_write(REG_TAG_ERRORS, 0);
+
+    // Write-back hit and write-back miss meet a double error in another way
+    fill_dirty_in_order(3, 21, 32'h6100, lines);
+    settle();
+    reg_write(REG_TAG_ERRORS, 0);
+    reads_before = mesh.read_requests;
+    flip_tag(3, 21, 5, 64'h5 << 3);
+    core.writeback(lines[2], random_line());
+    core.read(lines[2]);
+    core.drain();
+    shadow.delete(lines[5]);
+    lost.push_back(lines[5]);
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "double tag error met by a write-back hit");
+    reg_write(REG_TAG_ERRORS, 0);
+    addr = make_addr(3, 21, 32'h6108);
+    flip_tag(3, 21, 1, 64'h9 << 12);
+    core.writeback(addr, random_line());
+    core.read(addr);
+    core.drain();
+    shadow.delete(lines[1]);
+    lost.push_back(lines[1]);
+    reg_expect(REG_TAG_ERRORS, 32'h0001_0000, "double tag error met by a write-back miss");
+    reg_write(REG_TAG_ERRORS, 0);
+    if (mesh.read_requests != reads_before) begin
+      fail("tag_double: a line written back into a set with a double tag error was not kept");
+    end
+
+    // Refill both sets: the written lines leave once with their data, the
+    // lost ones never
+    for (int way = 0; way < 16; way++) begin
+      core.writeback(make_addr(3, 20, 32'h6200 + way), random_line());
+      core.writeback(make_addr(3, 21, 32'h6200 + way), random_line());
+    end
+    settle();
+    foreach (lost[i]) begin
+      if (count_in(mesh.writeback_log, lost[i], log_from) != 0) begin
+        fail($sformatf("tag_double: line %h, lost to a double tag error, was written back", lost[i]));
+      end
+    end
+    if (count_in(mesh.writeback_log, lines[2], log_from) != 1 || count_in(mesh.writeback_log, addr, log_from) != 1
+        || memory_line(lines[2]) != current_line(lines[2]) || memory_line(addr) != current_line(addr)) begin
+      fail("tag_double: a write-back that met a double tag error did not reach memory once with its data");
+    end
+    reg_expect(REG_TAG_ERRORS, 32'h0, "sets refilled after their double tag errors");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
-  int watchdog_cycles = 60000;
-  bit run_started  = 1'b0;
-  bit run_finished = 1'b0;
+  // A run is a list of sequences. The review runs are folded into the
+  // sign-off runs of the same theme, and each can still run alone.
+  int    watchdog_cycles = 60000;
+  string sequences [$];
+  string sequence_now  = "";
+  int    sequence_count = 0;
+  bit    sequence_busy  = 1'b0;
 
-  // One process per run keeps each compiled coroutine small
+  function automatic void plan_run(input string name);
+    sequences.delete();
+    case (name)
+      "miss": begin
+        sequences.push_back("miss");
+        sequences.push_back("line_race");
+      end
+      "errors": begin
+        sequences.push_back("errors");
+        sequences.push_back("tag_replay");
+        sequences.push_back("mesh_fail");
+        sequences.push_back("tag_double");
+      end
+      "reset_core": begin
+        sequences.push_back("power_up");
+        sequences.push_back("reset_core");
+        sequences.push_back("reset_mesh");
+      end
+      "workload", "latency", "credits", "sleep_idle", "sleep_standby", "registers", "reset_reg", "random",
+      "power_up", "line_race", "tag_replay", "reset_mesh", "mesh_fail", "tag_double": begin
+        sequences.push_back(name);
+      end
+      default: begin
+      end
+    endcase
+    case (name)
+      "workload":   watchdog_cycles = 40000;
+      "latency":    watchdog_cycles = 8000;
+      "miss":       watchdog_cycles = 160000;
+      "reset_core": watchdog_cycles = 80000;
+      default:      watchdog_cycles = 60000;
+    endcase
+  endfunction
+
+  task automatic run_sequence(input string name);
+    $display("sequence %s from cycle %0d", name, cycle);
+    sequence_now  = name;
+    sequence_busy = 1'b1;
+    sequence_count++;
+    wait (!sequence_busy);
+  endtask
+
+  // Bench models back to their start settings
+  task automatic model_defaults();
+    act_mode = ACT_RANDOM;
+    mesh.release_credits();
+    set_read_latency(20, 60);
+    mesh.response_latency_min = 5;
+    mesh.response_latency_max = 30;
+    mesh.credit_delay_min     = 1;
+    mesh.credit_delay_max     = 4;
+    mesh.held_response_id     = -1;
+    core.bubble_percent       = 0;
+  endtask
+
+  // Each sequence ends with the checks that ended its run when it ran alone.
+  // A warm rst_n then gives the next one an empty slice.
+  task automatic next_sequence();
+    final_checks();
+    model_defaults();
+    empty_cache();
+  endtask
+
+  // One process per sequence keeps each compiled coroutine small
   initial begin
-    wait (run_started);
-    if (test_name == "workload") begin
-      test_workload();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "workload") begin
+        test_workload();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "latency") begin
-      test_latency();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "latency") begin
+        test_latency();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "miss") begin
-      test_miss();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "miss") begin
+        test_miss();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "credits") begin
-      test_credits();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "credits") begin
+        test_credits();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "sleep_idle") begin
-      test_sleep_idle();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "sleep_idle") begin
+        test_sleep_idle();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "sleep_standby") begin
-      test_sleep_standby();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "sleep_standby") begin
+        test_sleep_standby();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "errors") begin
-      test_errors();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "errors") begin
+        test_errors();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "registers") begin
-      test_registers();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "registers") begin
+        test_registers();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "reset_core") begin
+        test_reset_core();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_reg") begin
-      test_reset_reg();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "reset_reg") begin
+        test_reset_reg();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "random") begin
-      test_random();
-      run_finished = 1'b1;
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "random") begin
+        test_random();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "power_up") begin
+        test_power_up();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "line_race") begin
+        test_line_race();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "tag_replay") begin
+        test_tag_replay();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "reset_mesh") begin
+        test_reset_mesh();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "mesh_fail") begin
+        test_mesh_fail();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "tag_double") begin
+        test_tag_double();
+        sequence_busy = 1'b0;
+      end
     end
   end
 
@@ -2518,12 +3268,7 @@ module calvert_l2c_tb;
     logic [31:0] id_value;
     #0.001;
     random_seed(seed);
-    case (test_name)
-      "workload": watchdog_cycles = 40000;
-      "latency":  watchdog_cycles = 8000;
-      "miss":     watchdog_cycles = 150000;
-      default:    watchdog_cycles = 60000;
-    endcase
+    plan_run(test_name);
 
     // Power-on reset of both domains
     rst_n     = 1'b0;
@@ -2531,6 +3276,12 @@ module calvert_l2c_tb;
     core.reset_state();
     forget_core_state();
     cycles(20);
+
+    // Tag macros power up with random words, as SRAMs do. +tag_junk_off
+    // leaves them out, except where the power-up sequence reads them back.
+    if (!$test$plusargs("tag_junk_off") || sequences.size() != 0 && sequences[0] == "power_up") begin
+      load_tag_junk(seed, 0);
+    end
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     release_core_reset();
@@ -2538,14 +3289,15 @@ module calvert_l2c_tb;
     reg_read(REG_ID, id_value);
     mshr_entries = int'(id_value[7:0]);
 
-    case (test_name)
-      "workload", "latency", "miss", "credits", "sleep_idle", "sleep_standby", "errors",
-      "registers", "reset_core", "reset_reg", "random": begin
-        run_started = 1'b1;
-        wait (run_finished);
+    if (sequences.size() == 0) begin
+      fail($sformatf("no run named %s", test_name));
+    end
+    foreach (sequences[i]) begin
+      if (i != 0) begin
+        next_sequence();
       end
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+      run_sequence(sequences[i]);
+    end
 
     final_checks();
     if (failures == 0) begin

@@ -37,6 +37,7 @@ module l2c_tb_core
     logic [255:0] data;
     int           policy;
     int           gap;
+    int           delay;
   } transfer_t;
 
   typedef struct {
@@ -109,6 +110,8 @@ module l2c_tb_core
     transfer.data   = 256'(random_word());
     transfer.policy = policy;
     transfer.gap    = 0;
+    transfer.delay  = pause_next;
+    pause_next      = 0;
     queue.push_back(transfer);
   endtask
 
@@ -127,12 +130,23 @@ module l2c_tb_core
     transfer.data   = data[255:0];
     transfer.policy = POLICY_CLEAN;
     transfer.gap    = 0;
+    transfer.delay  = pause_next;
+    pause_next      = 0;
     queue.push_back(transfer);
     transfer.beat   = 1'b1;
     transfer.data   = data[511:256];
     transfer.gap    = gap;
+    transfer.delay  = 0;
     queue.push_back(transfer);
   endtask
+
+  // Idle cycles ahead of the next queued request, counted from the
+  // acceptance of the one before it
+  int pause_next = 0;
+
+  function automatic void pause(input int count);
+    pause_next = count;
+  endfunction
 
   // Waits run in one process each, called through short tasks, to keep
   // the compiled bench small
@@ -235,6 +249,10 @@ module l2c_tb_core
         gap_remaining--;
         core_req_valid = 1'b0;
       end
+      else if (queue.size() != 0 && queue[0].delay > 0) begin
+        queue[0].delay--;
+        core_req_valid = 1'b0;
+      end
       else if (queue.size() != 0 && (queue[0].beat == 1'b1 || random_below(100) >= bubble_percent)) begin
         current          = queue.pop_front();
         current_active   = 1'b1;
@@ -314,7 +332,7 @@ module l2c_tb_core
     bit           err_allowed;
     entry        = reads[id];
     expected     = core_rsp_beat ? entry.expected[511:256] : entry.expected[255:0];
-    err_required = entry.policy == POLICY_ERR_BOTH
+    err_required = entry.policy == POLICY_ERR_BOTH || entry.policy == POLICY_MESH_FAIL
                 || (entry.policy == POLICY_ERR_BEAT0 && core_rsp_beat == 1'b0)
                 || (entry.policy == POLICY_ERR_BEAT1 && core_rsp_beat == 1'b1);
     err_allowed  = err_required;
@@ -407,6 +425,17 @@ module l2c_tb_core
           if (reads[id].beat0_err && reads[id].policy == POLICY_CLEAN) begin
             if (fail_budget.exists(reads[id].addr) && fail_budget[reads[id].addr] > 0) begin
               fail_budget[reads[id].addr] = fail_budget[reads[id].addr] - 1;
+            end
+          end
+
+          // A read that must meet a failed mesh read takes one of its answers
+          if (reads[id].policy == POLICY_MESH_FAIL) begin
+            if (fail_budget.exists(reads[id].addr) && fail_budget[reads[id].addr] > 0) begin
+              fail_budget[reads[id].addr] = fail_budget[reads[id].addr] - 1;
+            end
+            else begin
+              fail($sformatf("core: id %0d line %h answered with core_rsp_err, but no mesh read of it failed",
+                             id, reads[id].addr));
             end
           end
           reads[id].busy = 1'b0;

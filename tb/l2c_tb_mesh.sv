@@ -110,6 +110,49 @@ module l2c_tb_mesh
   line_addr_t      writeback_log [$];
   line_addr_t      read_log [$];
 
+  // ------------------------------------------------------------------------
+  // Requests from before a reset
+  // ------------------------------------------------------------------------
+
+  // Requests that have passed the stop are not recalled by rst_n. Their
+  // beats and responses still come back, and the stop discards them while
+  // rst_n is low. The bench keeps rst_n low until none is left, so one that
+  // reaches the slice after the release breaks the reset rule.
+  typedef struct {
+    logic [4:0] id;
+    line_addr_t addr;
+    longint     due;
+    bit         failed;
+    logic [1:0] sent;
+  } stale_read_t;
+
+  stale_read_t     stale_reads [$];
+  mesh_response_t  stale_responses [$];
+  int              stale_discarded = 0;
+  int              stale_delivered = 0;
+  bit              in_reset = 1'b0;
+
+  function automatic int in_flight_before_reset();
+    return stale_reads.size() + stale_responses.size();
+  endfunction
+
+  function automatic void keep_in_flight();
+    for (int i = 0; i < 32; i++) begin
+      if (read_table[i].busy) begin
+        stale_read_t entry;
+        entry.id     = 5'(i);
+        entry.addr   = read_table[i].addr;
+        entry.due    = read_table[i].due;
+        entry.failed = read_table[i].failed;
+        entry.sent   = read_table[i].sent;
+        stale_reads.push_back(entry);
+      end
+    end
+    foreach (responses[i]) begin
+      stale_responses.push_back(responses[i]);
+    end
+  endfunction
+
   function automatic int latency(int low, int high);
     return int'(random_range(low, high));
   endfunction
@@ -288,9 +331,15 @@ module l2c_tb_mesh
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
+      if (!in_reset) begin
+        keep_in_flight();
+      end
+      in_reset = 1'b1;
       reset_state();
     end
     else begin
+      in_reset = 1'b0;
+
       // Data-out beat pairing
       if (dout_beat1_due && !(mesh_dout_valid && mesh_dout_beat && mesh_dout_id == dout_beat1_id)) begin
         fail($sformatf("mesh: beat 1 of write-back %0d not in the cycle after beat 0", dout_beat1_id));
@@ -345,6 +394,72 @@ module l2c_tb_mesh
     return 1'b0;
   endfunction
 
+  // Discarded in reset, else passed on and flagged
+  task automatic send_stale();
+    int pick;
+    pick = -1;
+    foreach (stale_responses[i]) begin
+      if (pick < 0 && stale_responses[i].due <= cycle) begin
+        pick = i;
+      end
+    end
+    if (pick >= 0 && !rst_n) begin
+      stale_responses.delete(pick);
+      stale_discarded++;
+    end
+    else if (pick >= 0 && rsp_credits > 0) begin
+      fail($sformatf("protocol: write-back response id %0d from before rst_n reached the slice after it",
+                     stale_responses[pick].id));
+      mesh_rsp_valid = 1'b1;
+      mesh_rsp_op    = stale_responses[pick].op;
+      mesh_rsp_id    = stale_responses[pick].id;
+      mesh_rsp_err   = stale_responses[pick].err;
+      stale_responses.delete(pick);
+      stale_delivered++;
+      rsp_credits--;
+    end
+
+    pick = -1;
+    foreach (stale_reads[i]) begin
+      if (pick < 0 && stale_reads[i].due <= cycle) begin
+        pick = i;
+      end
+    end
+    if (pick >= 0 && !rst_n) begin
+      stale_reads.delete(pick);
+      stale_discarded++;
+    end
+    else if (pick >= 0 && stale_reads[pick].failed && rsp_credits > 0 && !mesh_rsp_valid) begin
+      fail($sformatf("protocol: failed-read response for MSHR %0d from before rst_n reached the slice after it",
+                     stale_reads[pick].id));
+      mesh_rsp_valid = 1'b1;
+      mesh_rsp_op    = 1'b0;
+      mesh_rsp_id    = stale_reads[pick].id;
+      mesh_rsp_err   = 1'b1;
+      stale_reads.delete(pick);
+      stale_delivered++;
+      rsp_credits--;
+    end
+    else if (pick >= 0 && !stale_reads[pick].failed && din_credits > 0) begin
+      int beat;
+      line_t data;
+      beat = stale_reads[pick].sent[0] ? 1 : 0;
+      data = memory_line(stale_reads[pick].addr);
+      fail($sformatf("protocol: data-in beat %0d for MSHR %0d from before rst_n reached the slice after it",
+                     beat, stale_reads[pick].id));
+      mesh_din_valid = 1'b1;
+      mesh_din_id    = stale_reads[pick].id;
+      mesh_din_beat  = beat[0];
+      mesh_din_data  = beat == 1 ? data[511:256] : data[255:0];
+      stale_reads[pick].sent[beat[0]] = 1'b1;
+      if (stale_reads[pick].sent == 2'b11) begin
+        stale_reads.delete(pick);
+        stale_delivered++;
+      end
+      din_credits--;
+    end
+  endtask
+
   always begin
     @(negedge clk);
     #0.01;
@@ -353,6 +468,7 @@ module l2c_tb_mesh
     mesh_rsp_valid   = 1'b0;
     mesh_rsp_err     = 1'b0;
     mesh_din_valid   = 1'b0;
+    send_stale();
 
     if (rst_n) begin
       // Credit returns
@@ -374,7 +490,7 @@ module l2c_tb_mesh
       end
 
       // Responses: write-backs, then failed reads
-      if (rsp_credits > 0) begin
+      if (rsp_credits > 0 && !mesh_rsp_valid) begin
         int pick;
         pick = -1;
         foreach (responses[i]) begin
@@ -415,7 +531,7 @@ module l2c_tb_mesh
       end
 
       // Fill beats
-      if (din_credits > 0) begin
+      if (din_credits > 0 && !mesh_din_valid) begin
         int candidates [$];
         candidates.delete();
         for (int i = 0; i < 32; i++) begin

@@ -14,6 +14,7 @@ package l2c_tb_pkg;
   localparam int POLICY_ERR_BOTH  = 1;
   localparam int POLICY_ERR_BEAT0 = 2;
   localparam int POLICY_ERR_BEAT1 = 3;
+  localparam int POLICY_MESH_FAIL = 4;
 
   // Register map
   localparam logic [5:0] REG_MODE          = 6'h00;

@@ -16,14 +16,21 @@ module l2c_tb_protocol
   input  logic         core_rsp_beat,
 
   input  logic         mesh_req_valid,
+  input  logic         mesh_req_op,
+  input  logic [4:0]   mesh_req_id,
   input  logic         mesh_req_credit,
   input  logic         mesh_dout_valid,
   input  logic [4:0]   mesh_dout_id,
   input  logic         mesh_dout_beat,
   input  logic         mesh_dout_credit,
   input  logic         mesh_rsp_valid,
+  input  logic         mesh_rsp_op,
+  input  logic [4:0]   mesh_rsp_id,
+  input  logic         mesh_rsp_err,
   input  logic         mesh_rsp_credit,
   input  logic         mesh_din_valid,
+  input  logic [4:0]   mesh_din_id,
+  input  logic         mesh_din_beat,
   input  logic         mesh_din_credit
 );
 
@@ -107,6 +114,68 @@ module l2c_tb_protocol
 
   assert property (@(posedge clk) disable iff (!rst_n) mesh_din_credit |-> din_available > 0)
     else fail("protocol: data-in credit returned for no beat");
+
+  // ------------------------------------------------------------------------
+  // Mesh answers since reset
+  // ------------------------------------------------------------------------
+
+  // A read is answered by two data beats or by one failed response, and
+  // every answer belongs to a request sent since rst_n rose
+  logic [1:0] read_beats [32];
+  bit         read_open [32];
+  int         writebacks_open;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        read_open[i]  = 1'b0;
+        read_beats[i] = 2'b00;
+      end
+      writebacks_open = 0;
+    end
+    else begin
+      if (mesh_din_valid) begin
+        if (!read_open[mesh_din_id]) begin
+          fail($sformatf("protocol: data-in beat for MSHR %0d with no read open since reset", mesh_din_id));
+        end
+        else if (read_beats[mesh_din_id][mesh_din_beat]) begin
+          fail($sformatf("protocol: second data-in beat %0d for MSHR %0d", mesh_din_beat, mesh_din_id));
+        end
+        read_beats[mesh_din_id][mesh_din_beat] = 1'b1;
+        if (read_beats[mesh_din_id] == 2'b11) begin
+          read_open[mesh_din_id] = 1'b0;
+        end
+      end
+      if (mesh_rsp_valid && !mesh_rsp_op) begin
+        if (!read_open[mesh_rsp_id] || read_beats[mesh_rsp_id] != 2'b00 || !mesh_rsp_err) begin
+          fail($sformatf("protocol: read response for MSHR %0d that is not the only answer to an open read",
+                         mesh_rsp_id));
+        end
+        read_open[mesh_rsp_id] = 1'b0;
+      end
+      if (mesh_rsp_valid && mesh_rsp_op) begin
+        if (writebacks_open == 0) begin
+          fail("protocol: write-back response with no write-back open since reset");
+        end
+        writebacks_open--;
+      end
+      if (mesh_req_valid && !mesh_req_op) begin
+        read_open[mesh_req_id]  = 1'b1;
+        read_beats[mesh_req_id] = 2'b00;
+      end
+      if (mesh_req_valid && mesh_req_op) begin
+        writebacks_open++;
+      end
+    end
+  end
+
+  initial begin
+    writebacks_open = 0;
+    for (int i = 0; i < 32; i++) begin
+      read_open[i]  = 1'b0;
+      read_beats[i] = 2'b00;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Beat pairs

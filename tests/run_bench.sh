@@ -6,10 +6,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+# BENCH_BUILD and BENCH_JOBS let a second user build elsewhere and on fewer cores
+build=${BENCH_BUILD:-build/tb}
+jobs=${BENCH_JOBS:-4}
 mkdir -p "$build"
 
-# Run list, as the sign-off configuration names them
+# Run list: the twelve of the sign-off configuration, then the sequences
+# folded into three of them, each alone
 runs=(
   "+test=workload"
   "+test=latency"
@@ -23,6 +26,12 @@ runs=(
   "+test=reset_reg"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=power_up"
+  "+test=line_race"
+  "+test=tag_replay"
+  "+test=reset_mesh"
+  "+test=mesh_fail"
+  "+test=tag_double"
 )
 period_ns=0.980
 
@@ -49,7 +58,7 @@ sources+=(tb/l2c_tb_pkg.sv tb/l2c_tb_core.sv tb/l2c_tb_mesh.sv tb/l2c_tb_regs.sv
           tb/calvert_l2c_tb.sv)
 
 # Build
-flags=(--binary --timing -j 4 --output-split-cfuncs 1000
+flags=(--binary --timing -j "$jobs" --output-split-cfuncs 1000
        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
        --timescale 1ns/1ps --x-initial unique --x-assign unique
@@ -60,7 +69,7 @@ if ! verilator "${flags[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
   exit 1
 fi
 
-# Runs, four at a time
+# Runs, BENCH_JOBS at a time
 failed=0
 pids=()
 names=()
@@ -70,7 +79,7 @@ for run in "${runs[@]}"; do
   ( timeout 120 "$build/obj/calvert_l2c_tb" $run "+period_ns=$period_ns" > "$log" 2>&1 ) &
   pids+=($!)
   names+=("$name")
-  if [ ${#pids[@]} -ge 4 ]; then
+  if [ ${#pids[@]} -ge "$jobs" ]; then
     wait "${pids[0]}"
     pids=("${pids[@]:1}")
   fi

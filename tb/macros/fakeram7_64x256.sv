@@ -12,6 +12,11 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] memory [64];
+  string        own_path;
+
+  initial begin
+    own_path = $sformatf("%m");
+  end
 
   // Read-first, so a write cycle returns the old word
   always @(posedge clk) begin
@@ -19,6 +24,9 @@ module fakeram7_64x256 (
       rd_out <= memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (l2c_fault_pkg::watch_writes) begin
+          l2c_fault_pkg::wrote(own_path, addr_in);
+        end
       end
     end
   end
@@ -27,6 +35,19 @@ module fakeram7_64x256 (
   always @(l2c_fault_pkg::strike) begin
     if (l2c_fault_pkg::claim($sformatf("%m"))) begin
       memory[l2c_fault_pkg::row] = memory[l2c_fault_pkg::row] ^ l2c_fault_pkg::mask[255:0];
+    end
+  end
+
+  // Bench start contents and read-out
+  always @(l2c_fault_pkg::fill_strike) begin
+    for (int row = 0; row < 64; row++) begin
+      memory[row] = l2c_fault_pkg::fill_row();
+    end
+  end
+
+  always @(l2c_fault_pkg::dump_strike) begin
+    for (int row = 0; row < 64; row++) begin
+      l2c_fault_pkg::store_row(own_path, memory[row]);
     end
   end
 
