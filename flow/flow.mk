@@ -48,6 +48,7 @@ SYNTH_SDC       := $(ROOT)/constraints/$(DESIGN)_func.sdc
 # Layout: the stock flow's stages on this level's settings
 # ---------------------------------------------------------------------------
 RESULTS         := $(BUILD)/results/asap7/$(DESIGN)/base
+REPORTS         := $(BUILD)/reports/asap7/$(DESIGN)/base
 FLOORPLAN_DIR   := $(BUILD)/floorplan
 
 # Barred cells, in synthesis and layout. DFFHQx4 has no scan twin, so every
@@ -64,7 +65,7 @@ FLOW_SETTINGS   := $(ROOT)/flow/flow.mk $(ROOT)/tools/flow.mk $(ROOT)/flow/$(DES
 LAYOUT_SCRIPTS   = $(wildcard $(ROOT)/flow/$(DESIGN)/*.tcl) \
                    $(addprefix $(ROOT)/flow/scripts/,stage.py floorplan_$(DESIGN_KIND).py scan_swap.tcl scan_stitch.tcl write_views.tcl)
 
-.PHONY: synth floorplan place cts route finish views place-timing final-timing picture equivalence ci-place clean-layout
+.PHONY: synth floorplan place cts route eco finish views place-timing final-timing picture equivalence ci-place clean-layout
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -109,15 +110,28 @@ route: cts
 	@$(STAGE) $(STAMPS)/route.sha256 \
 	    --inputs $(STAMPS)/cts.sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
 	    --outputs $(RESULTS)/5_route.odb -- \
-	    bash -c '$(ORFS) do-route > $(BUILD)/route.log 2>&1 \
-	             || { tail -30 $(BUILD)/route.log; exit 1; }'
+	    bash -c 'set -e; $(ORFS) do-route > $(BUILD)/route.log 2>&1 \
+	             || { tail -30 $(BUILD)/route.log; exit 1; }; \
+	             cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb'
+
+# Changes to the routed database, where a level has them (ECO_TCL). The
+# stage reads the router's own copy and writes the database that finish reads.
+FINISH_AFTER    ?= route
+
+eco: route
+	@$(STAGE) $(STAMPS)/eco.sha256 \
+	    --inputs $(STAMPS)/route.sha256 $(ECO_TCL) \
+	    --outputs $(RESULTS)/5_route.odb -- \
+	    bash -c 'env ECO_IN=$(RESULTS)/5_route_routed.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_REPORTS=$(REPORTS) \
+	                 ECO_FILL_CELLS="$(ECO_FILL_CELLS)" $(OPENROAD_EXE) -threads $(THREADS) -exit $(ECO_TCL) \
+	                 > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }'
 
 # Final database, DEF, netlist and GDS
 FINAL_VIEWS     := $(BUILD)/views/$(DESIGN)_final
 
-finish: route
+finish: $(FINISH_AFTER)
 	@$(STAGE) $(STAMPS)/finish.sha256 \
-	    --inputs $(STAMPS)/route.sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
+	    --inputs $(STAMPS)/$(FINISH_AFTER).sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
 	    --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(FINAL_VIEWS).def $(FINAL_VIEWS).v -- \
 	    bash -c 'set -e; $(ORFS) do-finish do-gds > $(BUILD)/finish.log 2>&1 \
 	             || { tail -30 $(BUILD)/finish.log; exit 1; }; \
