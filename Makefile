@@ -14,7 +14,7 @@ TOP_FLOW         = $(MAKE) --no-print-directory -f flow/calvert_l2c.mk
 
 include mk/model.mk
 
-.PHONY: all ci test unit bench pytest function-check bank-place top-synth \
+.PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff \
         equivalence early floorplan-check-bank place layout views \
         scan-check fourstate vt-check signoff clean
 
@@ -57,6 +57,17 @@ layout:
 	$(TOP_FLOW) bank-views views
 
 views: layout
+
+# Hand-off views of the slice for chip integration, with their sums
+HANDOFF         := $(BUILD)/handoff
+TOP_VIEWS       := build/calvert_l2c/views
+handoff: layout
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp build/calvert_l2c/results/asap7/calvert_l2c/base/6_final.gds $(HANDOFF)/calvert_l2c.gds
+	cp $(TOP_VIEWS)/calvert_l2c.lef $(TOP_VIEWS)/calvert_l2c_final.v $(TOP_VIEWS)/calvert_l2c_final.def $(HANDOFF)/
+	cp $(foreach corner,SS TT FF,$(TOP_VIEWS)/calvert_l2c_$(corner).lib $(TOP_VIEWS)/calvert_l2c_$(corner).spef) $(HANDOFF)/
+	cp constraints/calvert_l2c_func.sdc constraints/calvert_l2c_shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > MANIFEST.sha256
 
 equivalence:
 	$(BANK_FLOW) equivalence

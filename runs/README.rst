@@ -48,6 +48,12 @@ top-route-3     GDS                   +14.6     0         +17.0      0         0
 top-signoff-1   sign-off, stopped     -2.5      -5.5      +17.7      0         open    152,849
 top-signoff-2   sign-off, part        +4.9      0         +16.5      0         -       152,727
 top-signoff-3   sign-off, part        -         -         -          -         -       152,849
+top-signoff-4   sign-off, FAIL        +4.9      0         +16.5      0         0       152,727
+top-grt-3       global route          not read  not read  -          6,500     -       -
+top-route-4     GDS                   +20.4     0         +15.7      0         0       -
+top-signoff-5   sign-off, part        passes    0         passes     0         -       -
+top-grt-4       global route          -         -         -          missed    -       -
+top-grt-5       global route          -         -         -          missed    -       -
 ==============  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
