@@ -862,13 +862,15 @@ check (Section 10) complete the set.
 -------------------------------------------
 
 A second review of the plan raised six cases, listed as R2-1 to R2-6 in the
-Calvert-L2C design review. Each has a directed testbench run, which must
-show the rule below on the RTL. The runs are in ``tests/run_bench.sh``, and
-all six pass on this checkout (testbench document, Section 5). They are not
-in the sign-off's list of bench runs, which holds at most twelve.
+Calvert-L2C design review. Each has a directed testbench sequence, which
+must show the rule below on the RTL. The sequences run inside the sign-off's
+bench runs (power_up and reset_mesh in ``test=reset_core``, line_race in
+``test=miss``, tag_replay, mesh_fail and tag_double in ``test=errors``), and
+each also runs alone under its own name through ``tests/run_bench.sh``. All
+six pass on this checkout (testbench document, Section 5).
 
 =====  ===============  ====================================================
-Case   Run              Check
+Case   Sequence         Check
 =====  ===============  ====================================================
 R2-1   test=power_up    The tag macros start with random words, valid and
                         dirty ones among them, and a later rst_n comes with

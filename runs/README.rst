@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. README.rst  Layout and sign-off runs of the bank partition
+.. README.rst  Layout and sign-off runs of both levels
 .. ===========================================================================
 
 ####
@@ -8,6 +8,8 @@ Runs
 
 The bank partition ``l2c_bank`` is built by ``flow/flow.mk`` in the stages
 synth, floorplan, place, cts, route, finish and views, at a 980 ps clock.
+The top ``calvert_l2c`` is built by ``flow/calvert_l2c.mk`` in the same
+stages, with an eco stage between route and finish.
 Every run that decided something about its layout is listed below, and each
 has a record of its own in this folder.
 
@@ -54,6 +56,9 @@ top-route-4     GDS                   +20.4     0         +15.7      0         0
 top-signoff-5   sign-off, part        passes    0         passes     0         -       -
 top-grt-4       global route          -         -         -          missed    -       -
 top-grt-5       global route          -         -         -          missed    -       -
+top-route-5     GDS, after ECO        +20.8     0         +15.7      0         0       -
+top-signoff-6   sign-off, stopped     passes    0         passes     0         open    -
+top-signoff-7   sign-off, RESULT7
 ==============  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -81,6 +86,18 @@ electrical alone. top-signoff-1 had not ended when it was recorded: its drc
 check was in its first 27 of 465 windows, so its DRC column is open (see
 ``calvert_l2c_signoff_1.rst``).
 
+top-signoff-4 is the top's first whole sign-off, on top-route-3. Its
+DRC column counts the markers of rules that stock blocks do not break, inside
+their windows. top-grt-3 is the first layout with the SRAM clock gates and
+a denser grid (M6 every 5.4 um), which overflowed at global routing by about
+6,500 tracks in the SRAM columns. top-route-4 has the grid that routed, and
+top-signoff-5 judged it with every check but drc, bench, coverage and
+mutants. top-grt-4 and top-grt-5 set the stronger SRAM clock gates before
+the tree, at four and at eight threads, and missed at global routing.
+top-route-5 is top-route-4 with those gates set by an ECO on the routed
+database, and its setup is the flow's final report. top-signoff-6 ran on
+top-route-4 and was stopped in drc, with the gate outputs' slew open.
+
 2 Records
 =========
 
@@ -104,4 +121,9 @@ File                           Contents
 ``calvert_l2c_signoff_1.rst``  top-signoff-1 and the partial run of
                                top-route-3
 ``calvert_l2c_signoff_1.txt``  Lines of the report of top-signoff-1
+``calvert_l2c_signoff_4.rst``  top-signoff-4, the grid rework and
+                               top-signoff-5
+``calvert_l2c_signoff_4.txt``  Lines of the report of top-signoff-4
+``calvert_l2c_signoff_7.rst``  The gate ECO, top-route-5 and top-signoff-7
+``calvert_l2c_signoff_7.txt``  Lines of the report of top-signoff-7
 =============================  ==============================================

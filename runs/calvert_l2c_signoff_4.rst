@@ -94,5 +94,9 @@ Setup slack            +4.9 ps                       passes
 =====================  ============================  =========================
 
 The 20 slew misses are the outputs of the new clock gates, each an ICGx1
-that drives one SRAM clock pin of 25 fF. The clock-tree hook now makes
-them ICGx4 (top-route-5).
+that drives one SRAM clock pin of 25 fF. Made ICGx4 by the clock-tree hook,
+ahead of routing, they gave layouts whose global routing missed after the
+repair of long wires, at four threads and at eight with 60 congestion
+rounds (top-grt-4, top-grt-5). The swap is therefore made by an ECO on the
+routed database of top-route-4, which gives top-route-5
+(``calvert_l2c_signoff_7.rst``).
