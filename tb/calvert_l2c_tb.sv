@@ -1028,6 +1028,53 @@ module calvert_l2c_tb;
   endtask
 
   // ==========================================================================
+  // Run: successor_wait
+  // ==========================================================================
+
+  // Two reads of one absent line arrive back to back, so the second parks
+  // behind the first and must move to the first one's MSHR when it misses.
+  // An older slow miss and its parked reads take the lower buffer entries.
+  task automatic test_successor_wait();
+    line_addr_t slow;
+    line_addr_t fast;
+    int sent;
+    int waited;
+
+    act_mode = ACT_RANDOM;
+    for (int p = 0; p < 31; p++) begin
+      slow = make_addr(0, 40, 32'hE00 + p);
+      fast = make_addr(1 + p % 3, 41, 32'hE40 + p);
+      set_read_latency(300 + 2 * p, 300 + 2 * p);
+      sent = mesh.read_requests;
+      core.read(slow);
+      waited = 0;
+      while (mesh.read_requests == sent && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      set_read_latency(40, 40);
+      for (int i = 0; i < p; i++) begin
+        core.read(slow);
+      end
+      core.read(fast);
+      core.read(fast);
+      core.wait_accepted(100);
+      waited = 0;
+      while (core.outstanding > 1 + p && waited < 150 + 2 * p) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (core.outstanding > 1 + p) begin
+        fail($sformatf("successor_wait: reads of a line not answered with its fill, %0d reads parked ahead",
+                       p));
+      end
+      core.drain();
+    end
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
   // Run: credits
   // ==========================================================================
 
@@ -1168,6 +1215,79 @@ module calvert_l2c_tb;
     core.drain();
     mesh.credit_delay_min = 1;
     mesh.credit_delay_max = 4;
+  endtask
+
+  // ==========================================================================
+  // Run: buffer_edge
+  // ==========================================================================
+
+  // Reads parked on their lines' misses fill the delayed-access buffer with
+  // nothing else in flight, so the 31st and 32nd entries show where ready falls.
+  task automatic test_buffer_edge();
+    line_addr_t  lines [$];
+    logic [31:0] value;
+    int          used;
+    int          accepted;
+    int          waited;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(1500, 1500);
+    for (int i = 0; i < mshr_entries; i++) begin
+      lines.push_back(make_addr(i % 4, 48 + i / 4, 32'hC90));
+      core.read(lines[i]);
+    end
+    core.wait_accepted();
+    cycles(40);
+    reg_read(REG_OCCUPANCY, value);
+    if (int'(value[5:0]) != mshr_entries) begin
+      fail($sformatf("buffer_edge: OCCUPANCY %h, expected %0d MSHRs busy", value, mshr_entries));
+    end
+    used = int'(value[13:8]);
+
+    // One entry left free
+    for (int i = used; i < 31; i++) begin
+      core.read(lines[i % mshr_entries]);
+    end
+    core.wait_accepted(200);
+    cycles(20);
+    reg_read(REG_OCCUPANCY, value);
+    if (value[13:8] != 6'd31) begin
+      fail($sformatf("buffer_edge: OCCUPANCY %h, expected 31 entries in use", value));
+    end
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      if (!core_req_ready) begin
+        fail("buffer_edge: core_req_ready low with one entry free and no request in flight");
+        break;
+      end
+    end
+
+    // The last entry
+    accepted = core.reads_accepted;
+    core.read(lines[0]);
+    waited = 0;
+    while (core.reads_accepted == accepted && waited < 10) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core.reads_accepted == accepted) begin
+      fail("buffer_edge: a read into the last free entry not accepted within 10 cycles");
+    end
+    cycles(20);
+    reg_read(REG_OCCUPANCY, value);
+    if (value[13:8] != 6'd32) begin
+      fail($sformatf("buffer_edge: OCCUPANCY %h, expected all 32 entries in use", value));
+    end
+
+    // Full buffer
+    accepted = core.reads_accepted;
+    core.read(lines[1]);
+    cycles(100);
+    if (core.reads_accepted != accepted) begin
+      fail("buffer_edge: a read accepted with every entry in use");
+    end
+    core.drain();
+    set_read_latency(20, 60);
   endtask
 
   // ==========================================================================
@@ -1362,6 +1482,65 @@ module calvert_l2c_tb;
     random_traffic(600, 4'hF, 30, 2, 12, 40);
     core.drain();
     reg_write(REG_MODE, 0);
+  endtask
+
+  // ==========================================================================
+  // Run: mshr_alone
+  // ==========================================================================
+
+  // Each MSHR in turn holds the only waiting miss. Shorter misses take the
+  // MSHRs below it and are answered first, then the banks must sleep on it.
+  // Activity keeps the banks awake until every miss of a round is sent,
+  // because a miss parked for a sleeping bank would take a later MSHR.
+  task automatic test_mshr_alone();
+    int latency;
+    int sent;
+    int waited;
+
+    act_mode = ACT_LOW;
+    reg_write(REG_QUIET_CYCLES, 16);
+    reg_write(REG_MISS_LATENCY, 5000);
+    reg_write(REG_WAKE_DELAY, 4);
+    reg_write(REG_MODE, 1);
+    for (int k = 0; k < mshr_entries; k++) begin
+      act_mode = ACT_ISSUE_8;
+      cycles(20);
+      latency = 80 + 4 * k;
+      set_read_latency(latency, latency);
+      sent = mesh.read_requests;
+      for (int i = 0; i < k; i++) begin
+        core.read(make_addr(i % 4, 8 + i / 4, 32'hD40 + k));
+      end
+      waited = 0;
+      while (mesh.read_requests != sent + k && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // The waiting miss
+      set_read_latency(latency + 200, latency + 200);
+      core.read(make_addr(k % 4, 20 + k / 4, 32'hD80));
+      core.wait_accepted(100);
+      waited = 0;
+      while (mesh.read_requests != sent + k + 1 && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      act_mode = ACT_LOW;
+      waited = 0;
+      while (core.outstanding > 1 && waited < latency + 150) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (core.outstanding != 1) begin
+        fail($sformatf("mshr_alone: %0d short misses unanswered in round %0d", core.outstanding - 1, k));
+      end
+      cycles(40);
+      expect_bank_states(32'h55, $sformatf("mshr_alone: one miss waiting, %0d answered", k));
+      core.drain();
+    end
+    reg_write(REG_MODE, 0);
+    set_read_latency(20, 60);
   endtask
 
   // ==========================================================================
@@ -3035,6 +3214,15 @@ module calvert_l2c_tb;
       "miss": begin
         sequences.push_back("miss");
         sequences.push_back("line_race");
+        sequences.push_back("successor_wait");
+      end
+      "credits": begin
+        sequences.push_back("credits");
+        sequences.push_back("buffer_edge");
+      end
+      "sleep_idle": begin
+        sequences.push_back("sleep_idle");
+        sequences.push_back("mshr_alone");
       end
       "errors": begin
         sequences.push_back("errors");
@@ -3047,8 +3235,9 @@ module calvert_l2c_tb;
         sequences.push_back("reset_core");
         sequences.push_back("reset_mesh");
       end
-      "workload", "latency", "credits", "sleep_idle", "sleep_standby", "registers", "reset_reg", "random",
-      "power_up", "line_race", "tag_replay", "reset_mesh", "mesh_fail", "tag_double": begin
+      "workload", "latency", "sleep_standby", "registers", "reset_reg", "random", "power_up", "line_race",
+      "tag_replay", "reset_mesh", "mesh_fail", "tag_double", "successor_wait", "buffer_edge",
+      "mshr_alone": begin
         sequences.push_back(name);
       end
       default: begin
@@ -3258,6 +3447,36 @@ module calvert_l2c_tb;
       @(sequence_count);
       if (sequence_now == "tag_double") begin
         test_tag_double();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "successor_wait") begin
+        test_successor_wait();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "buffer_edge") begin
+        test_buffer_edge();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "mshr_alone") begin
+        test_mshr_alone();
         sequence_busy = 1'b0;
       end
     end

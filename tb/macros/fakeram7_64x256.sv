@@ -25,7 +25,7 @@ module fakeram7_64x256 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         if (l2c_fault_pkg::watch_writes) begin
-          l2c_fault_pkg::wrote(own_path, addr_in);
+          l2c_fault_pkg::wrote(own_path, 32'(addr_in));
         end
       end
     end

@@ -122,7 +122,7 @@ package l2c_fault_pkg;
   function automatic logic [63:0] fill_way();
     logic [63:0] pick;
     pick = fill_random();
-    if (fill_pool.size() != 0 && pick[15:0] % 100 < fill_percent) begin
+    if (fill_pool.size() != 0 && 32'(pick[15:0]) % 100 < fill_percent) begin
       return fill_pool[pick[47:16] % fill_pool.size()];
     end
     return fill_random();
