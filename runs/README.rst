@@ -58,7 +58,9 @@ top-grt-4       global route          -         -         -          missed    -
 top-grt-5       global route          -         -         -          missed    -       -
 top-route-5     GDS, after ECO        +20.8     0         +15.7      0         0       -
 top-signoff-6   sign-off, stopped     passes    0         passes     0         open    -
-top-signoff-7   sign-off, RESULT7
+top-signoff-7   sign-off, FAIL        +26.1     0         +13.4      0         0       -
+bank-signoff-7  sign-off, PASS        +42.2     0         +14.2      0         0       17,563
+top-signoff-8   sign-off, PASS        +26.1     0         +13.4      0         0       -
 ==============  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -97,6 +99,9 @@ the tree, at four and at eight threads, and missed at global routing.
 top-route-5 is top-route-4 with those gates set by an ECO on the routed
 database, and its setup is the flow's final report. top-signoff-6 ran on
 top-route-4 and was stopped in drc, with the gate outputs' slew open.
+top-signoff-7 failed only on ``levels``, because the bank's own run
+predated a change of its bench files. After bank-signoff-7, top-signoff-8
+gave SIGNOFF PASS on the same layout.
 
 2 Records
 =========
@@ -126,4 +131,6 @@ File                           Contents
 ``calvert_l2c_signoff_4.txt``  Lines of the report of top-signoff-4
 ``calvert_l2c_signoff_7.rst``  The gate ECO, top-route-5 and top-signoff-7
 ``calvert_l2c_signoff_7.txt``  Lines of the report of top-signoff-7
+``calvert_l2c_signoff_8.txt``  Lines of the report of top-signoff-8
+``l2c_bank_signoff_7.txt``     Lines of the report of bank-signoff-7
 =============================  ==============================================

@@ -74,3 +74,74 @@ the bank is tested through the top-level testbench, and they changed after
 it (commit ``af8eac5``). The bank's layout did not change. The bank's
 whole sign-off was run again on the current files (bank-signoff-7), and the
 top's after it (top-signoff-8, ``calvert_l2c_signoff_8.txt``).
+
+4 Flat timing
+=============
+
+``make -f flow/calvert_l2c.mk flat-timing`` ran on the final netlists and
+parasitics that top-signoff-7 and bank-signoff-7 wrote (with
+``FLAT_TOP_DIR`` and ``FLAT_BANK_DIR`` pointing at copies of them), every
+bank instance with the bank's SPEF under its own path, one corner a
+session, in the functional mode.
+
+======  ==========================  =================================
+Corner  Setup WNS / TNS             Hold WNS
+======  ==========================  =================================
+SS      +41.3 ps / 0                +34.0 ps
+FF      +237.8 ps / 0               +4.5 ps
+======  ==========================  =================================
+
+The worst hold at FF is the core address input into
+``u_core_if.skid_addr[21]``, whose input delay counts from the mean clock
+arrival over both levels' registers (400.5 ps) while the register is
+clocked at 469.6 ps. Sign-off, which times the banks by their Liberty views,
+read +13.4 ps of hold at the same corner.
+
+5 Own checks on top-route-5
+===========================
+
+``make -f flow/calvert_l2c.mk func-timing clock-report`` on top-route-5
+gave the clock arrivals below at SS, in ps from the clock pin. The SRAM
+pins now sit behind their clock gates, 44 ps after the registers on
+average, and their inputs keep the hold margin of the clock-tree hook.
+
+======================  =====  =======  =======  =======  ======
+Group                   Count  Min      Mean     Max      Spread
+======================  =====  =======  =======  =======  ======
+clk registers           5,608  677.2    687.5    699.9    22.7
+reg_clk registers       61     196.9    200.5    201.1    4.2
+clk SRAM pins           20     715.5    731.9    758.8    43.3
+clk bank pins           4      422.1    431.0    440.9    18.7
+clk bank registers      4      642.3    651.3    661.2    19.0
+======================  =====  =======  =======  =======  ======
+
+The scan shift simulation (``tests/scan/run.sh``) shifted through all 45
+chains of the final netlists of top-route-5 and bank-route-2 in 1,000
+cycles and passed. Its build had first stopped on two width warnings in
+the testbench's SRAM model and fault package, which the sequences of the
+second review had brought in; both were cast to 32 bits. The SLVT share is
+0% of 56,828 cells (``flow/scripts/check_vt_share.py``).
+
+6 top-signoff-8
+===============
+
+bank-signoff-7 gave SIGNOFF PASS on commit ``979b9b0``
+(``l2c_bank_signoff.rst``, Section 6). ``signoff run
+signoff/calvert_l2c.toml -j 14 --record -D
+top_build=build/top_backend/r6/calvert_l2c`` then ran again on top-route-5
+from the same commit and gave SIGNOFF PASS: 29 checks passed, and
+frozen, antenna, rebuilt, faults and record had nothing to judge. Its
+figures equal those of top-signoff-7 above, with 165.5 mW on the workload
+and 26 of 30 mutants caught. It took 72 minutes at 14 at a time, 69 of
+them in drc. Lines of its report are in ``calvert_l2c_signoff_8.txt``.
+
+The last lines of that report are these.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4114 s
+           note: the deck ran on 465 of the die's 2325 windows; --seed draws others
+           note: 194560 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS calvert_l2c: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

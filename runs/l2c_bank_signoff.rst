@@ -151,3 +151,15 @@ The deck ran on a fifth of the die's windows, as sign-off chooses them. The
 RTL check rests 150 of 6,637 compare points (SRAM write data, among them
 ``u_check3.u_macro/wd_in``) on 20,000 random cycles instead of a proof. Flat timing of the
 bank inside the top was not run.
+
+6 bank-signoff-7
+================
+
+``signoff run signoff/l2c_bank.toml -j 14 --record`` ran again on the same
+layout from a checkout of commit ``979b9b0``, because the top's SRAM
+wrappers, which are among the bank's bench files, changed after
+bank-signoff-6 (commit ``af8eac5``), and the top's ``levels`` check reads
+the bank's report. The testbench of this run holds the six sequences of
+the second review of the plan. It gave SIGNOFF PASS, with 27 checks passed,
+setup +42.2 ps, hold +14.2 ps and 33.4 mW on the workload, as in
+bank-signoff-6. Lines of its report are in ``l2c_bank_signoff_7.txt``.
