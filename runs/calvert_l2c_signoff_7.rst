@@ -2,9 +2,9 @@
 .. calvert_l2c_signoff_7.rst  ECO of the SRAM clock gates, whole sign-off
 .. ===========================================================================
 
-===================================================
+====================================================
 top-signoff-7: whole top sign-off after the gate ECO
-===================================================
+====================================================
 
 1 Layout
 ========
