@@ -127,8 +127,12 @@ core_rsp_data    out   256     read data
 Each read is answered by exactly two beats, beat 0 and then beat 1 in the
 next cycle, with the same id. ``core_rsp_err`` is set on a beat that held an
 uncorrectable data error, on both beats when the tag had an uncorrectable
-error, and on both beats when the mesh returned an error for the line. The
-data of a beat with ``core_rsp_err`` set is undefined.
+error, and on both beats when the mesh returned an error for the line. In a
+beat with an uncorrectable data error, each 64-bit word (bytes 8k to 8k+7)
+that held a double error is returned exactly as read from the data array,
+with no bit changed, and every other word is corrected as usual. The data of
+a beat whose ``core_rsp_err`` comes from a tag error or a failed mesh read is
+undefined.
 
 A read that hits a bank that is awake, with no other request in flight,
 returns beat 0 in the ninth cycle after acceptance: accepted at edge 0,
@@ -177,7 +181,9 @@ Each beat spends one data-out credit, and the slice holds DOUT_CREDITS
 after reset.
 
 ``mesh_dout_err`` is set on a beat of a victim that held an uncorrectable
-data error. The memory side must then keep the whole line as failed and
+data error. As on the core response, each 64-bit word of that beat that held
+a double error is sent exactly as read from the data array, and every other
+word is corrected. The memory side must then keep the whole line as failed and
 never return its data as good data. It answers every later read of the line
 as a failed read (Section 2.6), until a write-back of the line arrives with
 ``mesh_dout_err`` clear on both beats.
