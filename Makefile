@@ -16,7 +16,9 @@ include mk/model.mk
 
 .PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff \
         equivalence equivalence-frozen early floorplan-check-bank place layout views \
-        scan-check fourstate vt-check signoff clean
+        scan-check fourstate vt-check signoff clean \
+        signoff-l2c_bank signoff-calvert_l2c signoff-l2c_bank_eco signoff-calvert_l2c_eco \
+        floorplan-check-top flat-timing-base flat-timing-eco
 
 all: layout
 
@@ -160,18 +162,39 @@ vt-check:
 # ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
-# Flat timing of both levels, the base at 980 ps and the ECO revision at 943
+# RELEASE=1 applies the release bars to all four configurations. Every step
+# runs even after one fails, so that one run lists all misses, and the target
+# fails at the end.
+SIGNOFF_ARGS     = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release)
 ECO_FLAT_DIR    := $(BUILD)/calvert_l2c_eco/timing_flat_943
+SIGNOFF_STEPS   := signoff-l2c_bank signoff-calvert_l2c scan-check fourstate vt-check \
+                   floorplan-check-top flat-timing-base \
+                   signoff-l2c_bank_eco signoff-calvert_l2c_eco eco-vt-check eco-equivalence flat-timing-eco
 
 signoff: layout
-	@for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || exit 1; \
-	done
-	$(MAKE) --no-print-directory scan-check fourstate vt-check
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "=== every sign-off step passed"; \
+	exit $$status
+
+signoff-l2c_bank signoff-calvert_l2c: layout
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_ARGS)
+
+signoff-l2c_bank_eco signoff-calvert_l2c_eco: eco
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_ARGS)
+
+floorplan-check-top:
 	$(TOP_FLOW) check-floorplan
+
+# Flat timing of both levels, the base at 980 ps and the ECO revision at 943
+flat-timing-base:
 	$(TOP_FLOW) flat-timing
 	python3 flow/scripts/timing_met.py $(foreach corner,SS FF,$(BUILD)/calvert_l2c/flat/func_$(corner).summary)
-	$(MAKE) --no-print-directory eco-signoff
+
+flat-timing-eco:
 	$(TOP_FLOW) revision-timing VTS="LVT RVT SLVT" FLAT_TOP_DIR=$(BUILD)/signoff/calvert_l2c_eco \
 	    FLAT_BANK_DIR=$(BUILD)/signoff/l2c_bank_eco REVISION_DIR=$(ECO_FLAT_DIR)
 	python3 flow/scripts/timing_met.py \

@@ -210,9 +210,7 @@ eco-vt-check: eco
 	python3 flow/scripts/check_vt_share.py $(BANK_ECO)/views/l2c_bank_final.v
 	python3 flow/scripts/check_vt_share.py $(TOP_ECO)/views/calvert_l2c_final.v
 
-eco-signoff: eco
-	signoff run signoff/l2c_bank_eco.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/calvert_l2c_eco.toml -j $(SIGNOFF_CORES)
+eco-signoff: signoff-l2c_bank_eco signoff-calvert_l2c_eco
 	$(MAKE) --no-print-directory eco-vt-check
 
 .PHONY: eco eco-bank eco-top eco-top-bank-views eco-timing eco-vt-check eco-equivalence eco-equivalence-bank eco-equivalence-top \

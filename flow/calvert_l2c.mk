@@ -39,6 +39,7 @@ CORNER_LIBS_TT  := $(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_
 CORNER_LIBS_FF  := $(filter-out %_250407.lib.gz,$(foreach vt,$(VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
 
 LAYOUT_SCRIPTS  += $(ROOT)/tools/place_ports.tcl $(ROOT)/tools/route_repair.tcl
+MERGED_GDS      := $(BANK_GDS)
 MACRO_LEFS      += $(BANK_LEF)
 SYNTH_LIBS      += $(BANK_VIEWS)/$(BANK)_SS.lib
 FLOW_SETTINGS   += $(BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib) \

@@ -117,6 +117,8 @@ route: cts
 # Changes to the routed database, where a level has them (ECO_TCL). The
 # stage reads the router's own copy and writes the database that finish reads.
 FINISH_AFTER    ?= route
+# Layouts that the GDS merge reads besides the level's own
+MERGED_GDS      ?=
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco.sha256 \
@@ -131,7 +133,7 @@ FINAL_VIEWS     := $(BUILD)/views/$(DESIGN)_final
 
 finish: $(FINISH_AFTER)
 	@$(STAGE) $(STAMPS)/finish.sha256 \
-	    --inputs $(STAMPS)/$(FINISH_AFTER).sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) \
+	    --inputs $(STAMPS)/$(FINISH_AFTER).sha256 $(FLOW_SETTINGS) $(LAYOUT_SCRIPTS) $(MERGED_GDS) \
 	    --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(FINAL_VIEWS).def $(FINAL_VIEWS).v -- \
 	    bash -c 'set -e; $(ORFS) do-finish do-gds > $(BUILD)/finish.log 2>&1 \
 	             || { tail -30 $(BUILD)/finish.log; exit 1; }; \
