@@ -3356,6 +3356,143 @@ module calvert_l2c_tb;
   endtask
 
   // ==========================================================================
+  // Run: data_double
+  // ==========================================================================
+
+  // Word k of beat b is line bits 256b + 64k + 63 to 256b + 64k
+  function automatic line_t word_flips(input int beat, input int word, input logic [63:0] data_mask);
+    return line_t'(data_mask) << (256 * beat + 64 * word);
+  endfunction
+
+  // Data and check bits of one word
+  task automatic flip_word(input int bank, input int set, input int way, input int beat, input int word,
+                           input logic [63:0] data_mask, input logic [7:0] check_mask);
+    if (data_mask != 0) begin
+      flip_data(bank, set, way, 2 * beat + word / 2, 128'(data_mask) << (64 * (word % 2)));
+    end
+    if (check_mask != 0) begin
+      flip_check(bank, set, way, 2 * beat, 32'(check_mask) << (8 * word));
+    end
+  endtask
+
+  // A read leaves the stored errors in place, so the line is written again
+  task automatic rewrite_line(input line_addr_t addr);
+    core.writeback(addr, random_line());
+    core.wait_accepted();
+    cycles(20);
+  endtask
+
+  // A beat with a data double error returns each double-error word exactly
+  // as read and corrects every other word, on the core response and in a
+  // victim's write-back. Data bit 60 and check bit 6 of one word give
+  // syndrome 0x7D, which differs from data bit 60's column 0x3D only in
+  // check bit 6, so a decoder that drops that bit flips data bit 60 back.
+  task automatic test_data_double();
+    line_addr_t addr;
+    line_addr_t lines [$];
+    line_addr_t victim;
+    line_t flips;
+    line_t written;
+    int log_from;
+    int beats_before;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 40);
+
+    // Line in way 0, the first invalid way
+    addr = make_addr(0, 24, 32'h6800);
+    core.writeback(addr, random_line());
+    settle();
+    reg_write(REG_DATA_ERRORS, 0);
+
+    // Data bit 60 and check bit 6, each word of both beats
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int word = 0; word < 4; word++) begin
+        flip_word(0, 24, 0, beat, word, 64'h1 << 60, 8'h40);
+        core.read(addr, beat == 0 ? POLICY_ERR_BEAT0 : POLICY_ERR_BEAT1, 1'b1, word_flips(beat, word, 64'h1 << 60));
+        core.drain();
+        rewrite_line(addr);
+      end
+    end
+    reg_expect(REG_DATA_ERRORS, 32'h0008_0000, "data bit 60 and check bit 6 in each word of both beats");
+    reg_write(REG_DATA_ERRORS, 0);
+
+    // Two data bits in word 2 and a single error in word 0 of beat 0
+    flip_word(0, 24, 0, 0, 2, (64'h1 << 5) | (64'h1 << 41), 8'h0);
+    flip_word(0, 24, 0, 0, 0, 64'h1 << 13, 8'h0);
+    core.read(addr, POLICY_ERR_BEAT0, 1'b1, word_flips(0, 2, (64'h1 << 5) | (64'h1 << 41)));
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0001_0001, "beat 0 with a double error in word 2 and a single one in word 0");
+    reg_write(REG_DATA_ERRORS, 0);
+    rewrite_line(addr);
+
+    // Beat 1: a data and a check bit in word 3, two data bits in word 0 and
+    // a single check-bit error in word 1
+    flip_word(0, 24, 0, 1, 3, 64'h1 << 33, 8'h01);
+    flip_word(0, 24, 0, 1, 0, (64'h1 << 7) | (64'h1 << 63), 8'h0);
+    flip_word(0, 24, 0, 1, 1, 64'h0, 8'h04);
+    flips = word_flips(1, 3, 64'h1 << 33) | word_flips(1, 0, (64'h1 << 7) | (64'h1 << 63));
+    core.read(addr, POLICY_ERR_BEAT1, 1'b1, flips);
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0001_0001, "beat 1 with double errors in words 0 and 3 and a single one in word 1");
+    reg_write(REG_DATA_ERRORS, 0);
+    rewrite_line(addr);
+
+    // Both beats: two data bits in word 1 of beat 0, two check bits in word 2
+    // of beat 1, whose data is then returned as stored
+    flip_word(0, 24, 0, 0, 1, 64'h3, 8'h0);
+    flip_word(0, 24, 0, 1, 2, 64'h0, 8'h12);
+    core.read(addr, POLICY_ERR_BOTH, 1'b1, word_flips(0, 1, 64'h3));
+    core.drain();
+    reg_expect(REG_DATA_ERRORS, 32'h0002_0000, "double errors in both beats, one in check bits only");
+    reg_write(REG_DATA_ERRORS, 0);
+    rewrite_line(addr);
+    core.read(addr);
+    core.drain();
+
+    // Dirty victim with double errors in words 1 and 3 of beat 1 and a single
+    // error in word 0. Every way gets them, so the step does not depend on
+    // the victim choice.
+    fill_dirty_in_order(0, 25, 32'h6810, lines);
+    settle();
+    reg_write(REG_DATA_ERRORS, 0);
+    for (int way = 0; way < 8; way++) begin
+      flip_word(0, 25, way, 1, 1, 64'h1 << 60, 8'h40);
+      flip_word(0, 25, way, 1, 3, (64'h1 << 20) | (64'h1 << 50), 8'h0);
+      flip_word(0, 25, way, 1, 0, 64'h1 << 9, 8'h0);
+    end
+    flips = word_flips(1, 1, 64'h1 << 60) | word_flips(1, 3, (64'h1 << 20) | (64'h1 << 50));
+    victim = '0;
+    beats_before = mesh.dout_err_beats;
+    log_from = mesh.writeback_log.size();
+    core.read(make_addr(0, 25, 32'h6818));
+    settle();
+    if (mesh.writeback_log.size() != log_from + 1 || mesh.dout_err_beats != beats_before + 1) begin
+      fail($sformatf("data_double: %0d write-backs and %0d marked beats for one victim with double errors",
+                     mesh.writeback_log.size() - log_from, mesh.dout_err_beats - beats_before));
+    end
+    else begin
+      victim  = mesh.writeback_log[log_from];
+      written = memory_line(victim);
+      if (written !== (current_line(victim) ^ flips)) begin
+        fail($sformatf("data_double: victim %h reached memory differing in %h", victim,
+                       written ^ current_line(victim) ^ flips));
+      end
+    end
+
+    // The lines left in the set, read with the same errors
+    foreach (lines[i]) begin
+      if (lines[i] != victim) begin
+        core.read(lines[i], POLICY_ERR_BEAT1, 1'b1, flips);
+        core.drain();
+      end
+    end
+    reg_expect(REG_DATA_ERRORS, 32'h0008_0008, "one victim and seven lines with two double errors and a single one");
+    reg_write(REG_DATA_ERRORS, 0);
+    set_read_latency(20, 60);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3389,6 +3526,7 @@ module calvert_l2c_tb;
         sequences.push_back("mesh_fail");
         sequences.push_back("tag_double");
         sequences.push_back("replayed_fill");
+        sequences.push_back("data_double");
       end
       "reset_core": begin
         sequences.push_back("power_up");
@@ -3398,7 +3536,7 @@ module calvert_l2c_tb;
       end
       "workload", "latency", "sleep_standby", "registers", "reset_reg", "random", "power_up", "line_race",
       "tag_replay", "reset_mesh", "mesh_fail", "tag_double", "successor_wait", "buffer_edge",
-      "mshr_alone", "replayed_fill", "plru_clear": begin
+      "mshr_alone", "replayed_fill", "plru_clear", "data_double": begin
         sequences.push_back(name);
       end
       default: begin
@@ -3658,6 +3796,16 @@ module calvert_l2c_tb;
       @(sequence_count);
       if (sequence_now == "plru_clear") begin
         test_plru_clear();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "data_double") begin
+        test_data_double();
         sequence_busy = 1'b0;
       end
     end

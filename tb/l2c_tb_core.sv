@@ -36,6 +36,8 @@ module l2c_tb_core
     logic         beat;
     logic [255:0] data;
     int           policy;
+    bit           raw_checked;
+    line_t        raw_flips;
     int           gap;
     int           delay;
   } transfer_t;
@@ -47,6 +49,8 @@ module l2c_tb_core
     bit           unchecked;
     int           losses_at_accept;
     int           policy;
+    bit           raw_checked;
+    line_t        raw_flips;
     longint       accept_cycle;
     bit           beat0_seen;
     bit           beat0_err;
@@ -96,7 +100,11 @@ module l2c_tb_core
   // Queueing, called from the test
   // ------------------------------------------------------------------------
 
-  task automatic read(input line_addr_t addr, input int policy = POLICY_CLEAN);
+  // With raw_checked set, a beat with core_rsp_err must hold the expected
+  // line with raw_flips applied. Only data double errors give that beat
+  // defined data, and raw_flips holds their data-bit flips.
+  task automatic read(input line_addr_t addr, input int policy = POLICY_CLEAN, input bit raw_checked = 1'b0,
+                      input line_t raw_flips = '0);
     int id;
     transfer_t transfer;
     while (free_ids.size() == 0) begin
@@ -109,6 +117,8 @@ module l2c_tb_core
     transfer.beat   = 1'b0;
     transfer.data   = 256'(random_word());
     transfer.policy = policy;
+    transfer.raw_checked = raw_checked;
+    transfer.raw_flips   = raw_flips;
     transfer.gap    = 0;
     transfer.delay  = pause_next;
     pause_next      = 0;
@@ -129,6 +139,8 @@ module l2c_tb_core
     transfer.beat   = 1'b0;
     transfer.data   = data[255:0];
     transfer.policy = POLICY_CLEAN;
+    transfer.raw_checked = 1'b0;
+    transfer.raw_flips   = '0;
     transfer.gap    = 0;
     transfer.delay  = pause_next;
     pause_next      = 0;
@@ -300,6 +312,8 @@ module l2c_tb_core
       reads[id].unchecked    = line_undefined(core_req_addr);
       reads[id].losses_at_accept = losses(core_req_addr);
       reads[id].policy       = current.policy;
+      reads[id].raw_checked  = current.raw_checked;
+      reads[id].raw_flips    = current.raw_flips;
       reads[id].accept_cycle = cycle;
       reads[id].beat0_seen   = 1'b0;
       reads[id].beat0_err    = 1'b0;
@@ -328,10 +342,12 @@ module l2c_tb_core
   task automatic check_beat(input int id);
     read_t        entry;
     logic [255:0] expected;
+    logic [255:0] raw;
     bit           err_required;
     bit           err_allowed;
     entry        = reads[id];
     expected     = core_rsp_beat ? entry.expected[511:256] : entry.expected[255:0];
+    raw          = expected ^ (core_rsp_beat ? entry.raw_flips[511:256] : entry.raw_flips[255:0]);
     err_required = entry.policy == POLICY_ERR_BOTH || entry.policy == POLICY_MESH_FAIL
                 || (entry.policy == POLICY_ERR_BEAT0 && core_rsp_beat == 1'b0)
                 || (entry.policy == POLICY_ERR_BEAT1 && core_rsp_beat == 1'b1);
@@ -358,6 +374,13 @@ module l2c_tb_core
         && core_rsp_data !== expected) begin
       fail($sformatf("core: data mismatch on id %0d beat %0d line %h: got %h expected %h",
                      id, core_rsp_beat, entry.addr, core_rsp_data, expected));
+    end
+
+    // Error beat of a data double error
+    if (core_rsp_err && entry.raw_checked && !entry.unchecked && losses(entry.addr) == entry.losses_at_accept
+        && core_rsp_data !== raw) begin
+      fail($sformatf("core: error beat data on id %0d beat %0d line %h: got %h expected %h, differing in %h",
+                     id, core_rsp_beat, entry.addr, core_rsp_data, raw, core_rsp_data ^ raw));
     end
   endtask
 
