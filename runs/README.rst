@@ -74,6 +74,10 @@ eco-1, bank           two ECO rounds        +41.7     0         +19.6      0    
 bank-eco-signoff-1    sign-off, PASS        +48.0     0         +19.2      0         0       17,405
 eco-1, top            three ECO rounds      +14.7     0         +19.2      0         0       -
 top-eco-signoff-1     sign-off, PASS        +13.1     0         +19.0      0         0       -
+bank-release-1        release, PASS         +72.7     0         +8.4       0         0       17,397
+top-release-1         release, PASS         +7.1      0         +19.0      0         0       140,591
+bank-eco-release-1    release, PASS         +48.0     0         +19.2      0         0       17,405
+top-eco-release-1     release, PASS         +13.1     0         +19.0      0         0       -
 ====================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -130,6 +134,11 @@ the ECO sign-off runs judge those layouts at 0.943 ns
 period. Area is the sign-off's cell and macro area where a sign-off run
 gives it.
 
+The rows release-1 are the four configurations with the release bars,
+run by ``make signoff RELEASE=1`` in a clean clone of release 1.0 on layouts
+that are byte-identical to bank-route-4, top-route-7 and eco-1
+(``release_1.rst``).
+
 2 Records
 =========
 
@@ -166,4 +175,7 @@ File                           Contents
                                1.06 GHz revision
 ``signoff_9.txt``              Lines of the reports of bank-signoff-8,
                                top-signoff-9 and both ECO sign-off runs
+``release_1.rst``              Release 1.0: the four configurations with
+                               the release bars from one clean clone
+``release_1.txt``              Lines of the reports of release-1
 =============================  ==============================================
