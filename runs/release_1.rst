@@ -26,8 +26,9 @@ judged, so the layouts repeat exactly at four threads.
 
 The clone stood outside the project's workspace, where the sign-off's lock
 check finds no locked limits to compare, so that check reported N/A in all
-four runs. ``signoff lock`` in the working checkout at the same commit
-passed with both locked files unchanged.
+four runs. In the working checkout at the same files, ``signoff lock``
+passed with both locked files unchanged, and so did the lock check of each
+of the four configurations, run alone (``--only lock``).
 
 2 Verdicts
 ==========
