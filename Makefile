@@ -14,7 +14,7 @@ TOP_FLOW         = $(MAKE) --no-print-directory -f flow/calvert_l2c.mk
 
 include mk/model.mk
 
-.PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff \
+.PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff handoff-timing \
         equivalence equivalence-frozen early floorplan-check-bank place layout views \
         scan-check fourstate vt-check signoff clean \
         signoff-l2c_bank signoff-calvert_l2c signoff-l2c_bank_eco signoff-calvert_l2c_eco \
@@ -64,7 +64,11 @@ views: layout
 HANDOFF         := $(BUILD)/handoff
 
 # One revision's views: $(1) folder, $(2) top build, $(3) bank build,
-# $(4) core clock period in ps, which the SDC copies state outright
+# $(4) core clock period in ps, $(5) the top's flow command, $(6) the
+# revision's name. The hand-off SDCs are written from the design SDCs and
+# the references that the routed top resolves (flow/scripts/handoff_sdc.py).
+HANDOFF_WORK    := $(BUILD)/handoff_work
+
 define HANDOFF_REVISION
 mkdir -p $(HANDOFF)/$(1)
 cp $(2)/results/asap7/calvert_l2c/base/6_final.gds $(HANDOFF)/$(1)/calvert_l2c.gds
@@ -73,19 +77,32 @@ cp $(foreach corner,SS TT FF,$(2)/views/calvert_l2c_$(corner).lib $(2)/views/cal
 cp $(3)/results/asap7/l2c_bank/base/6_final.gds $(HANDOFF)/$(1)/l2c_bank.gds
 cp $(3)/views/l2c_bank.lef $(3)/views/l2c_bank_final.v $(HANDOFF)/$(1)/
 cp $(foreach corner,SS TT FF,$(3)/views/l2c_bank_$(corner).lib $(3)/views/l2c_bank_$(corner).spef) $(HANDOFF)/$(1)/
-$(foreach mode,func shift,sed -e 's/^set clk_period 980$$/set clk_period $(4)/' -e 's/^set core_period 980$$/set core_period $(4)/' \
-    constraints/calvert_l2c_$(mode).sdc > $(HANDOFF)/$(1)/calvert_l2c_$(mode).sdc;)
-grep -q '^set clk_period $(4)$$' $(HANDOFF)/$(1)/calvert_l2c_func.sdc
-grep -q '^set core_period $(4)$$' $(HANDOFF)/$(1)/calvert_l2c_shift.sdc
+$(5) handoff-resolve HANDOFF_WORK=$(HANDOFF_WORK)/$(1) HANDOFF_PERIOD=$(4)
+$(foreach mode,func shift,python3 flow/scripts/handoff_sdc.py write --sdc constraints/calvert_l2c_$(mode).sdc \
+    --period $(4) --revision "$(6)" --out $(HANDOFF)/$(1)/calvert_l2c_$(mode).sdc \
+    --resolved $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/$(mode)_$(corner));)
 endef
 
 # Hand-off views of both revisions, the base at 1.02 GHz and the ECO
-# revision at 1.06 GHz, with their sums
+# revision at 1.06 GHz, with their sums. No hand-off SDC may source a file
+# or read the environment.
 handoff: layout eco
-	@rm -rf $(HANDOFF)
-	$(call HANDOFF_REVISION,base_1p02ghz,build/calvert_l2c,build/l2c_bank,980)
-	$(call HANDOFF_REVISION,eco_1p06ghz,build/calvert_l2c_eco,build/l2c_bank_eco,943)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(call HANDOFF_REVISION,base_1p02ghz,build/calvert_l2c,build/l2c_bank,980,$(TOP_FLOW),base (1.02 GHz))
+	$(call HANDOFF_REVISION,eco_1p06ghz,build/calvert_l2c_eco,build/l2c_bank_eco,943,$(TOP_ECO_FLOW),ECO (1.06 GHz))
+	python3 flow/scripts/handoff_sdc.py check $(HANDOFF)/*/*.sdc
 	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
+
+# Each revision's hand-off folder alone in fresh timing sessions, of the
+# flow's timing engine and of OpenSTA, both modes at SS and FF, against the
+# flow's timing of the same layout (the folders of make handoff)
+HANDOFF_READ    := $(BUILD)/handoff_read
+
+handoff-timing:
+	@rm -rf $(HANDOFF_READ)
+	$(TOP_FLOW) handoff-read VTS="LVT RVT SLVT" HANDOFF=$(HANDOFF) HANDOFF_READ=$(HANDOFF_READ)
+	python3 flow/scripts/handoff_compare.py --read $(HANDOFF_READ) --flow $(HANDOFF_WORK) \
+	    --handoff $(HANDOFF) --out $(HANDOFF_READ)/summary.txt
 
 equivalence:
 	$(BANK_FLOW) equivalence

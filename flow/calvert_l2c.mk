@@ -57,8 +57,9 @@ endef
 
 BANK_VIEW_FILES := $(BANK_LEF) $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/$(BANK)_$(corner).lib)
 
+
 .PHONY: bank-views global-route func-timing clock-report flat-timing revision-timing check-floorplan pictures supply-sources final-sources \
-        strip-crossings
+        strip-crossings handoff-resolve handoff-read
 
 ifeq ($(BANK_STAGE),routed)
 # Copies, so that a bank run in progress never changes the top's inputs
@@ -111,6 +112,46 @@ func-timing: finish
 	        || { tail -20 $(BUILD)/timing/func_$$corner.log; exit 1; }; \
 	    echo "$$corner: $$(grep -E '^(worst|tns)' $(BUILD)/timing/func_$$corner.summary | tr '\n' ' ')"; \
 	 done
+
+# Port budget references and the flow's timing of the routed top, in each
+# mode at each corner, for the hand-off SDCs (make handoff). The design SDC
+# is read at the period HANDOFF_PERIOD, with scan_en under case analysis.
+HANDOFF_WORK    ?= $(BUILD)/handoff_work
+HANDOFF_PERIOD  ?= 980
+
+handoff-resolve:
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in func shift; do for corner in SS TT FF; do \
+	    case $$corner in SS) libs="$(call cell_libs,SS)";; TT) libs="$(call cell_libs,TT)";; FF) libs="$(call cell_libs,FF)";; esac; \
+	    log=$(HANDOFF_WORK)/$${mode}_$$corner.log; \
+	    env -u SCAN_EN_FREE CLK_PERIOD_PS=$(HANDOFF_PERIOD) HR_PERIOD=$(HANDOFF_PERIOD) \
+	        HR_LIBS="$$libs $(BANK_VIEWS)/$(BANK)_$$corner.lib" HR_ODB=$(RESULTS)/6_final.odb \
+	        HR_SPEF=$(VIEW_DIR)/$(DESIGN)_$$corner.spef HR_SDC=$(ROOT)/constraints/$(DESIGN)_$$mode.sdc \
+	        HR_OUT=$(HANDOFF_WORK)/$${mode}_$$corner \
+	        $(OPENROAD_EXE) -exit $(ROOT)/flow/scripts/handoff_resolve.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    grep -q "^handoff_resolve: done" $$log || { echo "handoff-resolve: $$log did not end"; exit 1; }; \
+	    echo "$$mode $$corner: $$(head -1 $(HANDOFF_WORK)/$${mode}_$$corner.timing)"; \
+	 done; done
+
+# The hand-off folders of make handoff, each alone in fresh sessions of
+# this flow's timing engine (flow) and of OpenSTA (opensta), both modes at
+# SS and FF, with the hand-off SDC (flow/scripts/handoff_read.tcl). Four
+# sessions run side by side.
+HANDOFF_REVISIONS := base_1p02ghz eco_1p06ghz
+
+handoff-read:
+	@mkdir -p $(HANDOFF_READ)
+	@for revision in $(HANDOFF_REVISIONS); do for tool in flow opensta; do \
+	    for mode in func shift; do for corner in SS FF; do \
+	        case $$corner in SS) libs="$(call cell_libs,SS)";; FF) libs="$(call cell_libs,FF)";; esac; \
+	        case $$tool in flow) run="$(OPENROAD_EXE) -exit";; opensta) run="sta -no_splash -exit";; esac; \
+	        stem=$(HANDOFF_READ)/$${revision}_$${mode}_$${corner}_$$tool; \
+	        env -i PATH="$$PATH" HOME="$$HOME" HO_DIR=$(HANDOFF)/$$revision HO_MODE=$$mode HO_CORNER=$$corner \
+	            HO_LIBS="$$libs" HO_OUT=$$stem $$run $(ROOT)/flow/scripts/handoff_read.tcl > $$stem.log 2>&1 & \
+	    done; done; wait; \
+	 done; done
+	@ls $(HANDOFF_READ)/*.timing | wc -l
 
 # Clock arrivals by group at SS and FF: routed with the extraction of
 # func-timing, or placed (CLOCK_STAGE = 4_cts) with estimates
