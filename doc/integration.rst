@@ -144,7 +144,10 @@ delay is 0 ps at every port. The constraints drive every input from a
 The delays are referenced to the mean arrival of ``clk`` at the slice's own
 registers, not to the clock pin. The budgets therefore assume that the
 registers of the core and of the mesh stop are clocked in phase with the
-slice's registers, so any skew between them comes out of the budgets.
+slice's registers, so any skew between them comes out of the budgets. The
+hand-off SDCs name one register clock pin for each clock as that reference,
+whose arrival lies within 0.01 ps of the mean at SS, TT and FF in both
+revisions (Section 6.1).
 
 3.2 Crossings and resets
 ------------------------
@@ -310,13 +313,106 @@ views, so its top views hold only with the ECO bank's. The bank's own views
 serve timing of the slice with the banks flat, from the bank's netlist and
 parasitics.
 
-Each SDC sets the revision's core clock period outright (``set clk_period``
-in functional mode and ``set core_period`` in scan shift), and ``make
-handoff`` fails if the copy does not state it. Both SDCs still take the
-period from the environment variable ``CLK_PERIOD_PS`` where it is set, so
-it must be unset when they are read. They also source the sign-off
-installation's ``sdc.tcl``, which provides the mean clock arrival that the
-port budgets are referenced to (Section 3.1).
+6.1 Constraints
+---------------
+
+The two SDCs of a folder are written by ``make handoff`` from the design
+SDCs in ``constraints/`` and the routed top of the folder's revision
+(``flow/scripts/handoff_sdc.py``). Each stands alone: it sources no file,
+reads no environment variable and names no path, so it reads the same in
+any timing tool's session. Each SDC
+
+* states the revision's core clock period outright: ``set clk_period`` in
+  functional mode, 980 ps in the base and 943 ps in the ECO revision, and
+  ``set core_period`` in scan shift, which bounds the crossings and resets
+  there (Section 3.2);
+* holds ``scan_en`` at 0 in functional mode, and at 1 in scan shift;
+* sets every clock propagated, since the views are of the routed layout;
+* names the reference pin of each clock's port budgets (Section 3.1): the
+  register clock pin whose arrival lies nearest the mean arrival of the
+  top's registers at SS, TT and FF together. Its header gives, for each
+  corner, the pin's distance from the mean and from the pin that the design
+  SDC picks with that corner alone. Both are at most 0.01 ps, in both
+  revisions and both modes.
+
+Every other line, with the reason written beside each timing exception, is
+that of the design SDC. ``make handoff`` fails where a hand-off SDC sources
+a file, reads the environment, names an absolute path or calls the sign-off
+installation's helper, and where it does not state its period, set its
+clocks propagated or, in functional mode, hold ``scan_en`` at 0. That guard
+was seen to fail on the design SDCs, copied outside the repository
+(``runs/release_1_0_1.rst``). The design SDCs keep the helper and the
+environment variables, which the flow and the sign-off use.
+
+6.2 Reading a folder alone
+--------------------------
+
+``make handoff-timing`` reads each folder alone in fresh sessions, with
+nothing else but the kit's cell and SRAM Liberty of the corner: the top's
+netlist, its SPEF of the corner, the bank's Liberty view of the corner and
+the hand-off SDC, in both modes, at SS and FF. It reads each in the flow's
+own timing engine and in OpenSTA 3.1.0. ``flow/scripts/handoff_compare.py``
+then compares each read with the flow's timing of the same routed database,
+read with the design SDC and the same extraction in the same engine. The
+table gives the flow engine's reads in release-1.0.1, in ps, against the
+flow's timing, with the end point of each worst path, which is the same in
+both.
+
+=========  =====  ======  ======  =======  =======  ==========================================
+Revision   Mode   Corner  Check   Read     Flow     End point
+=========  =====  ======  ======  =======  =======  ==========================================
+Base       func   SS      setup    +10.39   +10.54  ``u_dab.skid_eq[15]$_SDFF_PP0_/D``
+Base       func   SS      hold     +48.31   +48.31  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
+Base       func   FF      setup   +241.83  +241.78  ``act_issue_q$_SDFF_PP0_/D``
+Base       func   FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
+Base       shift  SS      setup   +470.84  +470.84  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
+Base       shift  SS      hold     +48.31   +48.31  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
+Base       shift  FF      setup   +729.72  +729.72  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
+Base       shift  FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
+ECO        func   SS      setup    +12.82   +12.84  ``u_dab.skid_eq[15]$_SDFF_PP0_/D``
+ECO        func   SS      hold     +48.30   +48.30  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
+ECO        func   FF      setup   +226.07  +226.03  ``act_issue_q$_SDFF_PP0_/D``
+ECO        func   FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
+ECO        shift  SS      setup   +433.85  +433.85  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
+ECO        shift  SS      hold     +48.30   +48.30  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
+ECO        shift  FF      setup   +692.72  +692.72  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
+ECO        shift  FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
+=========  =====  ======  ======  =======  =======  ==========================================
+
+In every read of both tools:
+
+* no end point is unconstrained. The flow's engine lists the 16 input
+  ports ``reg_wdata[31:16]`` as unconstrained end points; they drive
+  nothing, because no register has a writable bit above bit 15 (interface
+  datasheet, Section 3), and the comparison checks in the netlist that
+  nothing connects them. OpenSTA lists none;
+* no constraint printed a warning or an error, so every object that a
+  constraint names was found;
+* in the flow's engine, the worst setup and hold slack agree with the
+  flow's timing within 0.15 ps, and every other slack listed within
+  0.2 ps, but for one: the worst path to an output at FF in the ECO
+  revision is 2.5 ps better in the read. That path starts at the core
+  reset synchronizer, and the engine credits the clock path that it shares
+  with the reference pin. The pin that the design SDC picks at FF alone
+  lies within 0.01 ps of the hand-off pin in arrival, so the gap is that
+  credit, which differs between the two pins; this is read from the gap,
+  not from a report of the path.
+
+OpenSTA counts a reference pin differently at an output. For a setup check
+it takes the pin's late arrival, the one that the launching register sees,
+with no credit for the clock path that the two share, where the flow's
+engine takes the early arrival with that credit; both tools' reports of the
+path to ``core_rsp_beat`` at SS show it. The hold checks differ the other
+way round by about as much. Paths to outputs therefore read 8 to 56 ps
+better in OpenSTA. Paths from inputs take the same arrival at the
+reference pin in both tools and differ by their delay calculation, up to
+2.8 ps on the worst such path. OpenSTA's worst setup and hold slack agree
+with the flow's within 0.3 ps, but for the base revision's functional mode
+at SS, where its worst path is another one (from the sleep controller to a
+DAB SRAM's address, 12.5 ps against the flow's 10.5 ps from
+``core_req_addr[8]``). An integrator whose timing tool counts reference
+pins as OpenSTA does should take the flow engine's figures for the port
+paths. ``runs/release_1_0_1.rst`` gives every figure of both tools.
 
 7 Scan
 ======

@@ -23,62 +23,66 @@ flow's estimate before it. Overflow is that of global routing against the
 real tracks, DRC the markers that are counted against the layout, and area
 the design area with the SRAMs.
 
-====================  ====================  ========  ========  =========  ========  ======  ==========
-Run                   Stage reached         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)
-====================  ====================  ========  ========  =========  ========  ======  ==========
-bank-synth-1          synthesis             +3.0      0         -          -         -       16,667
-top-synth-1           synthesis             +1.0      0         -          -         -       -
-bank-place-1          placement             +72.4     0         +17.7      -         -       17,444
-top-place-1           placement             -485.4    -25,370   +18.8      -         -       -
-top-place-2           placement             +80.4     0         -          -         -       -
-bank-cts-1, A         clock tree            -68.2     not read  -87.2      -         -       -
-bank-cts-1, B         clock tree            +10.4     not read  -27.9      -         -       -
-bank-route-1          GDS and views         +31.2     0         +14.3      0         0       17,546
-bank-signoff-0        sign-off, part        +37.8     0         +16.2      0         0       17,546
-bank-route-2          GDS and views         +35.4     0         +17.0      0         0       17,563
-bank-signoff-1        sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
-bank-signoff-2        sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
-bank-signoff-3        sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
-bank-signoff-4        sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
-bank-signoff-5        sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
-bank-signoff-6        sign-off, PASS        +42.2     0         +14.2      0         0       17,563
-top-cts-1             clock tree            +0.6      0         +15.0      -         -       -
-top-grt-1             global route          not read  not read  -          80,990    -       -
-top-grt-2             global route          -123.9    -19,277   -          0         -       -
-top-route-1           detail route          -67.0     -1,012    -          0         81,312  -
-top-route-2           GDS                   +4.7      0         +18.3      0         0       152,849
-top-route-3           GDS                   +14.6     0         +17.0      0         0       152,727
-top-signoff-1         sign-off, stopped     -2.5      -5.5      +17.7      0         open    152,849
-top-signoff-2         sign-off, part        +4.9      0         +16.5      0         -       152,727
-top-signoff-3         sign-off, part        -         -         -          -         -       152,849
-top-signoff-4         sign-off, FAIL        +4.9      0         +16.5      0         0       152,727
-top-grt-3             global route          not read  not read  -          6,500     -       -
-top-route-4           GDS                   +20.4     0         +15.7      0         0       -
-top-signoff-5         sign-off, part        passes    0         passes     0         -       -
-top-grt-4             global route          -         -         -          missed    -       -
-top-grt-5             global route          -         -         -          missed    -       -
-top-route-5           GDS, after ECO        +20.8     0         +15.7      0         0       -
-top-signoff-6         sign-off, stopped     passes    0         passes     0         open    -
-top-signoff-7         sign-off, FAIL        +26.1     0         +13.4      0         0       -
-bank-signoff-7        sign-off, PASS        +42.2     0         +14.2      0         0       17,563
-top-signoff-8         sign-off, PASS        +26.1     0         +13.4      0         0       -
-bank-route-3          GDS and views         +24.1     0         +19.2      0         0       -
-top-grt-6             global route          -         -         -          missed    -       -
-bank-route-4          GDS and views         +67.8     0         +13.4      0         0       17,580
-top-route-6           GDS                   -64.0     -592.4    +13.5      0         0       -
-top-grt-7             global route          -         -         -          missed    -       -
-top-route-7           GDS                   +12.0     0         +19.2      0         0       -
-bank-signoff-8        sign-off, PASS        +72.7     0         +8.4       0         0       17,397
-top-signoff-9         sign-off, PASS        +7.1      0         +19.0      0         0       140,591
-eco-1, bank           two ECO rounds        +41.7     0         +19.6      0         0       -
-bank-eco-signoff-1    sign-off, PASS        +48.0     0         +19.2      0         0       17,405
-eco-1, top            three ECO rounds      +14.7     0         +19.2      0         0       -
-top-eco-signoff-1     sign-off, PASS        +13.1     0         +19.0      0         0       -
-bank-release-1        release, PASS         +72.7     0         +8.4       0         0       17,397
-top-release-1         release, PASS         +7.1      0         +19.0      0         0       140,591
-bank-eco-release-1    release, PASS         +48.0     0         +19.2      0         0       17,405
-top-eco-release-1     release, PASS         +13.1     0         +19.0      0         0       -
-====================  ====================  ========  ========  =========  ========  ======  ==========
+======================  ====================  ========  ========  =========  ========  ======  ==========
+Run                     Stage reached         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Area (um2)
+======================  ====================  ========  ========  =========  ========  ======  ==========
+bank-synth-1            synthesis             +3.0      0         -          -         -       16,667
+top-synth-1             synthesis             +1.0      0         -          -         -       -
+bank-place-1            placement             +72.4     0         +17.7      -         -       17,444
+top-place-1             placement             -485.4    -25,370   +18.8      -         -       -
+top-place-2             placement             +80.4     0         -          -         -       -
+bank-cts-1, A           clock tree            -68.2     not read  -87.2      -         -       -
+bank-cts-1, B           clock tree            +10.4     not read  -27.9      -         -       -
+bank-route-1            GDS and views         +31.2     0         +14.3      0         0       17,546
+bank-signoff-0          sign-off, part        +37.8     0         +16.2      0         0       17,546
+bank-route-2            GDS and views         +35.4     0         +17.0      0         0       17,563
+bank-signoff-1          sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-2          sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-3          sign-off, FAIL        +42.2     0         +14.2      0         0       17,563
+bank-signoff-4          sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
+bank-signoff-5          sign-off, OPEN        +42.2     0         +14.2      0         0       17,563
+bank-signoff-6          sign-off, PASS        +42.2     0         +14.2      0         0       17,563
+top-cts-1               clock tree            +0.6      0         +15.0      -         -       -
+top-grt-1               global route          not read  not read  -          80,990    -       -
+top-grt-2               global route          -123.9    -19,277   -          0         -       -
+top-route-1             detail route          -67.0     -1,012    -          0         81,312  -
+top-route-2             GDS                   +4.7      0         +18.3      0         0       152,849
+top-route-3             GDS                   +14.6     0         +17.0      0         0       152,727
+top-signoff-1           sign-off, stopped     -2.5      -5.5      +17.7      0         open    152,849
+top-signoff-2           sign-off, part        +4.9      0         +16.5      0         -       152,727
+top-signoff-3           sign-off, part        -         -         -          -         -       152,849
+top-signoff-4           sign-off, FAIL        +4.9      0         +16.5      0         0       152,727
+top-grt-3               global route          not read  not read  -          6,500     -       -
+top-route-4             GDS                   +20.4     0         +15.7      0         0       -
+top-signoff-5           sign-off, part        passes    0         passes     0         -       -
+top-grt-4               global route          -         -         -          missed    -       -
+top-grt-5               global route          -         -         -          missed    -       -
+top-route-5             GDS, after ECO        +20.8     0         +15.7      0         0       -
+top-signoff-6           sign-off, stopped     passes    0         passes     0         open    -
+top-signoff-7           sign-off, FAIL        +26.1     0         +13.4      0         0       -
+bank-signoff-7          sign-off, PASS        +42.2     0         +14.2      0         0       17,563
+top-signoff-8           sign-off, PASS        +26.1     0         +13.4      0         0       -
+bank-route-3            GDS and views         +24.1     0         +19.2      0         0       -
+top-grt-6               global route          -         -         -          missed    -       -
+bank-route-4            GDS and views         +67.8     0         +13.4      0         0       17,580
+top-route-6             GDS                   -64.0     -592.4    +13.5      0         0       -
+top-grt-7               global route          -         -         -          missed    -       -
+top-route-7             GDS                   +12.0     0         +19.2      0         0       -
+bank-signoff-8          sign-off, PASS        +72.7     0         +8.4       0         0       17,397
+top-signoff-9           sign-off, PASS        +7.1      0         +19.0      0         0       140,591
+eco-1, bank             two ECO rounds        +41.7     0         +19.6      0         0       -
+bank-eco-signoff-1      sign-off, PASS        +48.0     0         +19.2      0         0       17,405
+eco-1, top              three ECO rounds      +14.7     0         +19.2      0         0       -
+top-eco-signoff-1       sign-off, PASS        +13.1     0         +19.0      0         0       -
+bank-release-1          release, PASS         +72.7     0         +8.4       0         0       17,397
+top-release-1           release, PASS         +7.1      0         +19.0      0         0       140,591
+bank-eco-release-1      release, PASS         +48.0     0         +19.2      0         0       17,405
+top-eco-release-1       release, PASS         +13.1     0         +19.0      0         0       -
+bank-release-1.0.1      release, PASS         +72.7     0         +8.4       0         0       17,397
+top-release-1.0.1       release, PASS         +7.1      0         +19.0      0         0       140,591
+bank-eco-release-1.0.1  release, PASS         +48.0     0         +19.2      0         0       17,405
+top-eco-release-1.0.1   release, PASS         +13.1     0         +19.0      0         0       -
+======================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
 synthesis estimate or the placed design's estimated parasitics. The top's
@@ -137,7 +141,10 @@ gives it.
 The rows release-1 are the four configurations with the release bars,
 run by ``make signoff RELEASE=1`` in a clean clone of release 1.0 on layouts
 that are byte-identical to bank-route-4, top-route-7 and eco-1
-(``release_1.rst``).
+(``release_1.rst``). The rows release-1.0.1 are the same four
+configurations from one call of ``make signoff RELEASE=1`` in a fresh clone
+of release 1.0.1, which built every layout itself, byte-identical again,
+with the lock check (``release_1_0_1.rst``).
 
 2 Records
 =========
@@ -178,4 +185,7 @@ File                           Contents
 ``release_1.rst``              Release 1.0: the four configurations with
                                the release bars from one clean clone
 ``release_1.txt``              Lines of the reports of release-1
+``release_1_0_1.rst``          Release 1.0.1: one call from a fresh clone,
+                               and the hand-off folders read alone
+``release_1_0_1.txt``          Lines of the reports of release-1.0.1
 =============================  ==============================================
