@@ -307,9 +307,9 @@ with "handoff_compare: FAIL".
 5 Continuous integration
 ========================
 
-``.ci/run`` passed on a fresh clone of the commit that declares this
-release in the README, with an empty home folder, as the landing test runs
-it (CI_MINUTES minutes).
+``.ci/run`` passed on a fresh clone of commit ``87660b1``, which declares
+this release in the README, with an empty home folder, as the landing test
+runs it (16 minutes). The commit after it adds only this sentence.
 
 6 Not run or unchecked
 ======================
