@@ -50,6 +50,28 @@ RSP_CREDITS       4        mesh response credits the stop holds after reset
 DIN_CREDITS       4        mesh data-in credits the stop holds after reset
 ================  =======  ==========================================
 
+1.3 Revisions
+-------------
+
+The slice is built in the three revisions below. They have the same ports,
+registers and timing at the ports, and differ in clock rate and in one wake
+condition of standby mode (Section 4). Software tells them apart by the
+REVISION field of the ID register, bits [15:8], together with the clock rate
+that the chip gives the slice.
+
+==================  ==========  ========  ============  ==========================
+Revision            Clock       REVISION  ID value      Standby wake on aged miss
+==================  ==========  ========  ============  ==========================
+base                1.02 GHz    0         0x4C320018    no
+ECO                 1.06 GHz    0         0x4C320018    no
+early-wake          1.06 GHz    1         0x4C320118    yes
+==================  ==========  ========  ============  ==========================
+
+The RTL selects the revision with the parameter ``REVISION`` of
+``calvert_l2c``, whose default is the macro ``L2C_REVISION`` (0 when it is
+not defined). The early-wake revision is built with ``L2C_REVISION`` set to
+1, and the base and ECO revisions without it.
+
 2 Top-level ports
 =================
 
@@ -300,9 +322,11 @@ Address       Name            Type  Reset        Contents
 0x0A          HIT_COUNT       RC    0            [31:0] read and write-back hits
 0x0B          MISS_COUNT      RC    0            [31:0] read and write-back misses
 0x0C          STANDBY_COUNT   RC    0            [31:0] cycles with any bank in STANDBY
-0x0F          ID              RO    0x4C320018   [31:8] 0x4C3200, [7:0] MSHR_ENTRIES
+0x0F          ID              RO    0x4C32rr18   [31:16] 0x4C32, [15:8] REVISION, [7:0] MSHR_ENTRIES
 ============  ==============  ====  ===========  ==============================
 
+The ID register reads 0x4C320018 in the base and ECO revisions and
+0x4C320118 in the early-wake revision (rr is REVISION, Section 1.3).
 MODE values are 0 off, 1 idle-time and 2 standby. A write of 3 is taken as 0.
 A write of 0 to WAKE_DELAY is taken as 1. Bank states are 0 AWAKE, 1 STANDBY
 and 2 WAKING. A corrected tag error counts once, although the access that
@@ -332,7 +356,13 @@ more. Banks also wake when no miss waits for data any more.
 
 In mode 2 (standby) each bank is handled alone. A bank may enter STANDBY once
 it has had no access for AWAKE_WINDOW cycles. It must be woken while a parked
-request or a fill for it waits.
+request or a fill for it waits. In the early-wake revision (REVISION 1) it
+must also be woken while a miss whose line maps to it has waited for its data
+for MISS_LATENCY minus WAKE_DELAY cycles or more, which is the age that mode 1
+uses for the oldest miss. A fill that returns within MISS_LATENCY cycles then
+finds its bank AWAKE. In the base and ECO revisions such a fill wakes the bank
+on arrival and waits WAKE_DELAY cycles before it is written, holding its fill
+buffer entry and the core's response.
 
 Every wake condition is a level and wins over the sleep condition. Every wake
 restarts the quiet count and the awake window. A bank enters STANDBY only in

@@ -21,7 +21,9 @@ The slice is built in ASAP7 and timed at SS (0.63 V, 100 C). The base
 revision runs at 1.02 GHz (0.980 ns). After netlist freeze an ECO revision
 raises it to 1.06 GHz (0.943 ns) by timing ECOs on the routed databases, so
 the RTL is pipelined for 0.943 ns from the start. The slice has about
-105,000 cells and 66 SRAM macros.
+105,000 cells and 66 SRAM macros. A third revision, the early-wake revision
+at 1.06 GHz, adds one wake condition to standby mode by a functional ECO on
+the ECO revision's routed databases (Section 5.1).
 
 The top level is ``calvert_l2c`` and the bank partition ``l2c_bank``, placed
 as ``u_bank0`` to ``u_bank3``. The core clock is ``clk`` with reset
@@ -382,8 +384,11 @@ Mode          Sleep condition                   Wake condition
                                                 waits, the DAB holds 24
                                                 entries, or no miss waits
 2 standby     no access to the bank for         a parked request or a fill
-              AWAKE_WINDOW cycles (J on         for the bank waits
-              slide 16), each bank alone
+              AWAKE_WINDOW cycles (J on         for the bank waits, and in
+              slide 16), each bank alone        the early-wake revision a
+                                                miss to the bank that is
+                                                MISS_LATENCY minus
+                                                WAKE_DELAY cycles old
 ============  ================================  ==============================
 
 The activity inputs ``act_issue`` and ``act_exec`` stand for the issue logic
@@ -420,6 +425,27 @@ macros a bank in STANDBY therefore draws no less than an idle bank that is
 AWAKE. The leakage saving that the reference reports needs a macro with a
 sleep input.
 
+5.1 Early-wake revision
+-----------------------
+
+In the base and ECO revisions a fill that returns to a bank in STANDBY wakes
+the bank and waits WAKE_DELAY cycles before it is written. During that time
+it holds its fill buffer entry and the core's response. The early-wake
+revision (REVISION 1) wakes a bank in mode 2 also while a miss whose line
+maps to that bank has waited for its data for MISS_LATENCY minus WAKE_DELAY
+cycles or more. This is the per-bank form of mode 1's wake on the oldest
+miss, from the same MSHR ages, so a fill that returns within MISS_LATENCY
+finds its bank AWAKE. Every other rule of both modes stays as it is.
+
+The condition is built in ``l2c_mshr``, as the OR over the waiting MSHRs
+whose age has run out, by the bank bits of their line address, and is read by
+``l2c_sleep_ctrl`` in the same cycle. It therefore runs from the MSHR age
+registers to the bank states, which the arbiter's issue-or-park decision
+reads in the same cycle. The ID register's bits [15:8] give the revision
+(interface datasheet, Sections 1.3 and 3). The RTL selects the function with
+the top's parameter ``REVISION``, so the base and ECO revisions synthesize
+to the same netlist as before the change.
+
 6 Clocks, resets and crossings
 ==============================
 
@@ -429,7 +455,7 @@ The clocks are given below by mode.
 Clock      Mode    Period     Relation
 =========  ======  =========  ====================================
 clk        func    0.980 ns   base revision (1.02 GHz)
-clk        func    0.943 ns   ECO revision (1.06 GHz)
+clk        func    0.943 ns   ECO and early-wake revisions
 reg_clk    func    10 ns      asynchronous to ``clk``
 clk        shift   10 ns      from the tester
 reg_clk    shift   10 ns      from the tester, no chain crosses

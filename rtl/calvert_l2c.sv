@@ -2,10 +2,16 @@
 // calvert_l2c.sv  Calvert-L2C slice top level
 // ===========================================================================
 
+// Revision 1 is built with L2C_REVISION defined as 1
+`ifndef L2C_REVISION
+`define L2C_REVISION 0
+`endif
+
 module calvert_l2c
   import l2c_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 24
+  parameter int MSHR_ENTRIES = 24,
+  parameter int REVISION     = `L2C_REVISION
 ) (
   // Clocks, resets and test
   input  logic                       clk,
@@ -198,6 +204,7 @@ module calvert_l2c
   logic                      miss_waiting;
   logic                      fill_waiting;
   logic [BANKS-1:0]          fill_for_bank;
+  logic [BANKS-1:0]          aged_for_bank;
   logic [5:0]                mshr_count;
 
   // Fill buffer and answers
@@ -603,7 +610,8 @@ module calvert_l2c
   );
 
   l2c_mshr #(
-    .ENTRIES (MSHR_ENTRIES)
+    .ENTRIES    (MSHR_ENTRIES),
+    .EARLY_WAKE (REVISION >= 1)
   ) u_mshr (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -649,6 +657,7 @@ module calvert_l2c
     .miss_waiting      (miss_waiting),
     .fill_waiting      (fill_waiting),
     .fill_for_bank     (fill_for_bank),
+    .aged_for_bank     (aged_for_bank),
     .count             (mshr_count)
   );
 
@@ -728,7 +737,9 @@ module calvert_l2c
     .data          (bus_data)
   );
 
-  l2c_sleep_ctrl u_sleep_ctrl (
+  l2c_sleep_ctrl #(
+    .EARLY_WAKE (REVISION >= 1)
+  ) u_sleep_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .mode            (mode),
@@ -748,6 +759,7 @@ module calvert_l2c
     .dab_count       (dab_count),
     .parked_for_bank (parked_for_bank),
     .fill_for_bank   (fill_for_bank),
+    .aged_for_bank   (aged_for_bank),
     .bank_state      (bank_state),
     .bank_awake      (bank_awake),
     .standby         (bank_standby),
@@ -777,7 +789,8 @@ module calvert_l2c
   );
 
   l2c_regs #(
-    .MSHR_COUNT (MSHR_ENTRIES)
+    .MSHR_COUNT (MSHR_ENTRIES),
+    .REVISION   (REVISION)
   ) u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),

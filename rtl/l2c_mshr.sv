@@ -5,7 +5,8 @@
 module l2c_mshr
   import l2c_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES    = 32,
+  parameter bit EARLY_WAKE = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -65,6 +66,7 @@ module l2c_mshr
   output logic                       miss_waiting,
   output logic                       fill_waiting,
   output logic [BANKS-1:0]           fill_for_bank,
+  output logic [BANKS-1:0]           aged_for_bank,
   output logic [5:0]                 count
 );
 
@@ -202,6 +204,20 @@ module l2c_mshr
 
   assign aged         = |aged_vector;
   assign miss_waiting = |waiting;
+
+  // Aged misses by the bank of their line, for the early wake in standby
+  if (EARLY_WAKE) begin : g_aged_for_bank
+    always_comb begin
+      aged_for_bank = '0;
+      for (int i = 0; i < N; i++) begin
+        if (aged_vector[i]) begin
+          aged_for_bank[addr[i][3:2]] = 1'b1;
+        end
+      end
+    end
+  end else begin : g_no_aged_for_bank
+    assign aged_for_bank = '0;
+  end
 
   always_comb begin
     fill_waiting  = 1'b0;

@@ -5,7 +5,8 @@
 module l2c_regs
   import l2c_pkg::*;
 #(
-  parameter int MSHR_COUNT = 32
+  parameter int MSHR_COUNT = 32,
+  parameter int REVISION   = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -199,7 +200,7 @@ module l2c_regs
       REG_HIT_COUNT:     access_rdata = hit_count;
       REG_MISS_COUNT:    access_rdata = miss_count;
       REG_STANDBY_COUNT: access_rdata = standby_count;
-      REG_ID:            access_rdata = {ID_PREFIX, 8'(MSHR_COUNT)};
+      REG_ID:            access_rdata = {ID_PREFIX[23:8], 8'(REVISION), 8'(MSHR_COUNT)};
       default:           access_rdata = '0;
     endcase
   end

@@ -4,7 +4,9 @@
 
 module l2c_sleep_ctrl
   import l2c_pkg::*;
-(
+#(
+  parameter bit EARLY_WAKE = 1'b0
+) (
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -34,6 +36,7 @@ module l2c_sleep_ctrl
   // Standby mode conditions
   input  logic [BANKS-1:0]     parked_for_bank,
   input  logic [BANKS-1:0]     fill_for_bank,
+  input  logic [BANKS-1:0]     aged_for_bank,
 
   output logic [2*BANKS-1:0]   bank_state,
   output logic [BANKS-1:0]     bank_awake,
@@ -74,7 +77,7 @@ module l2c_sleep_ctrl
           may_sleep[b] = idle_sleep & ~any_blocked;
         end
         MODE_STANDBY: begin
-          wake[b]      = parked_for_bank[b] | fill_for_bank[b];
+          wake[b]      = parked_for_bank[b] | fill_for_bank[b] | (EARLY_WAKE & aged_for_bank[b]);
           may_sleep[b] = (window[b] >= awake_window) & ~blocked[b];
         end
         default: begin
