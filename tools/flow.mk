@@ -24,7 +24,7 @@ SYNTH_SCRIPT    := $(ROOT)/tools/synth.tcl
 
 # Writes $(SYNTH_NETLIST), the hint folder $(SYNTH_STAGES) and reports
 define SYNTH_COMMAND
-env DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+env DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
     SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH_STAGES) \
     SYNTH_REPORTS=$(SYNTH_DIR) THREADS=$(THREADS) \
     $(SYNTH_EXE) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) \
@@ -43,7 +43,7 @@ EQUIV_CLOCKS    ?= $(shell python3 -c 'import json, sys; print(" ".join(clock["p
 # which only the stitched netlist drives.
 define EQUIV_COMMAND
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
     --remove-port scan_out --threads $(THREADS) \
     --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
     > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }

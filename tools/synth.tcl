@@ -29,8 +29,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Sources
-read_rtl -top $design {*}$rtl_files
+# Sources, with the macros of a revision (NAME=VALUE)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $design {*}$defines {*}$rtl_files
 link_design
 
 # Clock gates
