@@ -122,3 +122,108 @@ bank macro names the revised bank's views and GDS, and its ``report`` key
 names the report file of the bank's own revision run, which the ``levels``
 and ``ir`` checks read (``-D bank_report=PATH/report.json`` where that run
 had an ``--out`` of its own).
+
+5 Spare cells
+=============
+
+The early-wake revision carries groups of spare cells at both levels, so
+that a later fix can be made in the metal layers alone. They are added by a
+round of their own, which sources ``eco/spares.tcl`` between
+``round_start.tcl`` and ``round_end.tcl``. At the bank this is
+``eco/l2c_bank_wake/01_spares.tcl``. At the top it follows the functional
+patch round, so that the groups are spread over the patched logic.
+
+5.1 Mix
+-------
+
+Every group holds the twelve cells below, all of the RVT library. A fix of a
+few gates, with up to two new registers, can be built from one group.
+
+=========  ========================  ==========================
+Kind       Cell                      Inputs tied low
+=========  ========================  ==========================
+``inv``    ``INVx2_ASAP7_75t_R``     A
+``buf``    ``BUFx4_ASAP7_75t_R``     A
+``nand2``  ``NAND2x1_ASAP7_75t_R``   A, B
+``nor2``   ``NOR2x1_ASAP7_75t_R``    A, B
+``and2``   ``AND2x2_ASAP7_75t_R``    A, B
+``or2``    ``OR2x2_ASAP7_75t_R``     A, B
+``xor2``   ``XOR2x1_ASAP7_75t_R``    A, B
+``aoi22``  ``AOI22x1_ASAP7_75t_R``   A1, A2, B1, B2
+``oai22``  ``OAI22x1_ASAP7_75t_R``   A1, A2, B1, B2
+``dff0``   ``DFFHQNx1_ASAP7_75t_R``  CLK, D
+``dff1``   ``DFFHQNx1_ASAP7_75t_R``  CLK, D
+``tie``    ``TIELOx1_ASAP7_75t_R``   none, drives the others
+=========  ========================  ==========================
+
+Each cell is named ``spare_<row>_<column>_<kind>``, where row and column
+number the group's grid square from the south-west corner of the core,
+starting at 0. The tie cell drives the net ``spare_<row>_<column>_tie_low``,
+which holds every input of the group, the flip-flops' clock and data
+included. Outputs are left open. Every cell of a group and its tie net are
+marked dont_touch once connected, so that repair leaves them alone. A spare
+flip-flop marked so would stop the clock tree builder, but the rounds never
+build the tree again.
+
+5.2 Placement rule
+------------------
+
+The core is divided into squares of one pitch, counted from its south-west
+corner. Every square that holds a logic cell gets one group. A logic cell is
+a standard cell of class CORE, which leaves out fill, decap, tap, tie and
+spare cells. The group starts at the logic cell nearest the middle of its
+square, so a square over an SRAM gets its group at the edge of the logic
+beside it. ``round_end.tcl`` then legalizes the new cells into free sites
+with every other cell locked, and routes the tie nets.
+
+The rule that the layout must meet is that every such square has its group
+and every logic cell lies within one pitch of the centre of some group.
+
+=========  ========  =============  ======================================
+Level      Pitch     Distance       Round
+=========  ========  =============  ======================================
+bank       35 um     35 um          ``eco/l2c_bank_wake/01_spares.tcl``
+top        50 um     50 um          the round after the functional patch
+=========  ========  =============  ======================================
+
+The bank's logic fills the channels between its SRAM columns and the strip
+along its south edge. The top's logic lies in one strip, 76 um high, along
+the south edge of the die, which a 50 um grid covers with two rows of
+groups.
+
+The top's round is written like the bank's, with its own pitch:
+
+.. code-block:: tcl
+
+   source $::env(ECO_SCRIPTS)/round_start.tcl
+
+   # Top grid: a group in every 50 um square that holds logic
+   set spare_pitch 50
+   source $::env(ECO_SCRIPTS)/spares.tcl
+
+   source $::env(ECO_SCRIPTS)/round_end.tcl
+
+The pitch is set in the round script and not in the environment, because a
+round's stage runs again when its script changes. ``eco/spares.tcl`` is not
+among the inputs that ``eco/eco.mk`` lists for a round, so an edit of it
+alone does not run the round again.
+
+5.3 Check
+---------
+
+``flow/scripts/check_spares.py`` reads a level's final DEF with the cell and
+macro LEFs, counts the spares by kind and group, and fails (exit 1) where a
+group lacks a kind of the mix or has the wrong cell, where an input is not
+on its own group's tie net or shares it with any other pin, where an output
+is connected, where a square with logic has no group, or where a logic cell
+is farther than the distance from every group's centre. It exits 2 where the
+DEF or a LEF can't be read in full: an unparsed line, a missing section, a
+count that doesn't match, a cell without a LEF master or an unplaced logic
+cell. With ``--table FILE`` it writes a table of every spare, with its group,
+the group's centre and its place, for the integration notes.
+
+.. code-block:: sh
+
+   python3 flow/scripts/check_spares.py --def LEVEL_final.def \
+       --lef CELLS.lef --lef MACRO.lef --pitch 35 --max-distance 35 \
+       --table spares.rst

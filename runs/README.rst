@@ -82,6 +82,8 @@ bank-release-1.0.1      release, PASS         +72.7     0         +8.4       0  
 top-release-1.0.1       release, PASS         +7.1      0         +19.0      0         0       140,591
 bank-eco-release-1.0.1  release, PASS         +48.0     0         +19.2      0         0       17,405
 top-eco-release-1.0.1   release, PASS         +13.1     0         +19.0      0         0       -
+wake-spares-1, bank     spare round, by hand  +41.5     0         +19.6      -         0       -
+wake-spares-1, top      spare round, by hand  +14.7     0         +19.2      -         0       -
 ======================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -146,6 +148,10 @@ configurations from one call of ``make signoff RELEASE=1`` in a fresh clone
 of release 1.0.1, which built every layout itself, byte-identical again,
 with the lock check (``release_1_0_1.rst``).
 
+The rows wake-spares-1 are the spare round of the early-wake revision,
+tried by hand on copies of eco-1's last round databases, with the flow's
+extraction after the round (``spares_trial_1.rst``).
+
 2 Records
 =========
 
@@ -188,4 +194,6 @@ File                           Contents
 ``release_1_0_1.rst``          Release 1.0.1: one call from a fresh clone,
                                and the hand-off folders read alone
 ``release_1_0_1.txt``          Lines of the reports of release-1.0.1
+``spares_trial_1.rst``         Spare groups tried on both routed levels,
+                               and the check seen to fail
 =============================  ==============================================
