@@ -76,6 +76,18 @@ def test_table_lists_every_spare(tmp_path):
             assert re.search(rf"^{group}_{kind} +{group} ", text, re.M), f"{group}_{kind}"
 
 
+# A fix takes spare_0_0_inv into use: renamed, its input on a logic net and
+# its output driving another
+def test_cell_in_use_passes(tmp_path):
+    layout = edited(("- spare_0_0_inv INVx2", "- used_0_0_inv INVx2"), ("( spare_0_0_inv A ) ", ""),
+                    ("( u_inv_a Y ) ( u_and_b A )", "( u_inv_a Y ) ( used_0_0_inv A ) ( u_and_b A )"),
+                    ("- n_e ( u_inv_e Y )", "- n_e ( u_inv_e Y ) ( used_0_0_inv Y )"))
+    code, output = run(tmp_path, layout)
+    assert code == 0, output
+    assert "2 groups, 24 spare cells, 1 in use" in output
+    assert re.search(r"^inv +INVx2_ASAP7_75t_R +2 +1$", output, re.M), output
+
+
 def test_mix_matches_insertion_script():
     script = (ROOT / "eco" / "spares.tcl").read_text()
     block = re.search(r"set spare_mix \{(.*?)\}", script, re.S).group(1)
@@ -104,6 +116,12 @@ MISSES = [
     ("name outside the pattern",
      edited(("- spare_0_0_inv INVx2", "- spare_inv INVx2"), ("( spare_0_0_inv A )", "( spare_inv A )")),
      "30", "MISS names: spare_inv does not follow"),
+    ("tie cell taken into use",
+     edited(("- spare_0_1_tie TIELOx1", "- used_0_1_tie TIELOx1"), ("( spare_0_1_tie L )", "( used_0_1_tie L )")), "30",
+     "MISS tied: used_0_1_tie, the tie cell of its group, is taken into use"),
+    ("two cells of one kind",
+     edited(("    - spare_0_1_dff1 ", "    - used_0_1_dff1 DFFHQNx1_ASAP7_75t_R + PLACED ( 62000 5670 ) FS ;\n    - spare_0_1_dff1 "),
+            ("COMPONENTS 33 ;", "COMPONENTS 34 ;")), "30", "are both dff1 of one group"),
     ("spare not placed",
      edited(("spare_0_1_nor2 NOR2x1_ASAP7_75t_R + PLACED ( 60918 5130 ) FS",
              "spare_0_1_nor2 NOR2x1_ASAP7_75t_R + UNPLACED")), "30", "MISS placed: spare_0_1_nor2 is not placed"),

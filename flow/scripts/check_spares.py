@@ -24,7 +24,7 @@ MIX = {
     "dff1":  "DFFHQNx1_ASAP7_75t_R",
     "tie":   "TIELOx1_ASAP7_75t_R",
 }
-SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+)$")
+SPARE = re.compile(r"^(spare|used)_(\d+)_(\d+)_([a-z0-9]+)$")
 TIE_CLASSES = {"CORE TIELOW", "CORE TIEHIGH"}
 
 # DEF statements read or passed over; any other line is an error
@@ -232,17 +232,24 @@ def check(layout, masters, pitch, max_distance):
         if component["master"] not in masters:
             raise Unreadable(f"no LEF for master {component['master']} of {name}")
 
-    # Groups by name
-    groups = {}
+    # Groups by name. A cell that a fix has taken into use is renamed from
+    # spare_ to used_ and keeps its group and kind.
+    groups, used = {}, set()
     for name, component in components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith(("spare_", "used_")):
             continue
         found = SPARE.match(name)
         if not found:
             misses.append(f"MISS names: {name} does not follow spare_<row>_<column>_<kind>")
             continue
-        row, column, kind = int(found.group(1)), int(found.group(2)), found.group(3)
+        row, column, kind = int(found.group(2)), int(found.group(3)), found.group(4)
+        if kind in groups.get((row, column), {}):
+            misses.append(f"MISS mix: {name} and {groups[(row, column)][kind]} are both {kind} of one group")
         groups.setdefault((row, column), {})[kind] = name
+        if found.group(1) == "used":
+            used.add(name)
+            if kind == "tie":
+                misses.append(f"MISS tied: {name}, the tie cell of its group, is taken into use")
         if kind not in MIX:
             misses.append(f"MISS mix: {name} is of no kind in the mix")
         elif component["master"] != MIX[kind]:
@@ -270,7 +277,7 @@ def check(layout, masters, pitch, max_distance):
     for (row, column), members in sorted(groups.items()):
         tie, own = members.get("tie"), set(members.values())
         for kind, name in sorted(members.items()):
-            if kind == "tie":
+            if kind == "tie" or name in used:
                 continue
             for pin in sorted(pins(name, "inputs")):
                 net = pin_net.get((name, pin))
@@ -330,7 +337,7 @@ def check(layout, masters, pitch, max_distance):
         far.sort(reverse=True)
         misses.append(f"MISS distance: {len(far)} of {logic} logic cells lie over {max_distance:g} um from "
                       f"every group, the farthest {far[0][1]} at {far[0][0]:.1f} um")
-    return {"groups": groups, "centres": centres, "logic": logic, "squares": len(squares), "worst": worst,
+    return {"groups": groups, "used": used, "centres": centres, "logic": logic, "squares": len(squares), "worst": worst,
             "worst_cell": worst_cell, "misses": misses}
 
 
@@ -339,12 +346,12 @@ def check(layout, masters, pitch, max_distance):
 # ---------------------------------------------------------------------------
 def summary(result, layout, pitch, max_distance):
     components, groups = layout["components"], result["groups"]
-    print(f"{len(groups)} groups, {sum(len(m) for m in groups.values())} spare cells")
-    print(f"{'kind':<7} {'master':<22} {'cells':>5}")
+    print(f"{len(groups)} groups, {sum(len(m) for m in groups.values())} spare cells, {len(result['used'])} in use")
+    print(f"{'kind':<7} {'master':<22} {'cells':>5} {'in use':>6}")
     for kind, master in MIX.items():
-        count = sum(1 for members in groups.values() if kind in members
-                    and components[members[kind]]["master"] == master)
-        print(f"{kind:<7} {master:<22} {count:>5}")
+        names = [members[kind] for members in groups.values()
+                 if kind in members and components[members[kind]]["master"] == master]
+        print(f"{kind:<7} {master:<22} {len(names):>5} {len(set(names) & result['used']):>6}")
     worst = "inf" if math.isinf(result["worst"]) else f"{result['worst']:.1f}"
     print(f"grid: {result['squares']} squares of {pitch:g} um hold logic cells")
     print(f"distance: {result['logic']} logic cells, the farthest {result['worst_cell']} at {worst} um "
