@@ -158,7 +158,9 @@ Kind       Cell                      Inputs tied low
 
 Each cell is named ``spare_<row>_<column>_<kind>``, where row and column
 number the group's grid square from the south-west corner of the core,
-starting at 0. The tie cell drives the net ``spare_<row>_<column>_tie_low``,
+starting at 0. A cell that a fix takes into use is renamed
+``used_<row>_<column>_<kind>``, so that it keeps its group. The tie cell is
+never taken into use, because it holds the rest of its group. The tie cell drives the net ``spare_<row>_<column>_tie_low``,
 which holds every input of the group, the flip-flops' clock and data
 included. Outputs are left open. Every cell of a group and its tie net are
 marked dont_touch once connected, so that repair leaves them alone. A spare
@@ -213,9 +215,9 @@ alone does not run the round again.
 
 ``flow/scripts/check_spares.py`` reads a level's final DEF with the cell and
 macro LEFs, counts the spares by kind and group, and fails (exit 1) where a
-group lacks a kind of the mix or has the wrong cell, where an input is not
-on its own group's tie net or shares it with any other pin, where an output
-is connected, where a square with logic has no group, or where a logic cell
+group lacks a kind of the mix or has the wrong cell, where an unused spare's
+input is not on its own group's tie net or shares it with any other pin,
+where an unused spare's output is connected, where a square with logic has no group, or where a logic cell
 is farther than the distance from every group's centre. It exits 2 where the
 DEF or a LEF can't be read in full: an unparsed line, a missing section, a
 count that doesn't match, a cell without a LEF master or an unplaced logic

@@ -90,7 +90,25 @@ top    ``spare_0_9_nand2`` Y joined to net          open
        ``_07594_``
 =====  ===========================================  ===================================
 
-4 Sign-off
+4 A metal-only change
+=====================
+
+A trial change was made on the bank's output in one more round: the spare
+inverter of group ``spare_1_2`` lost its dont_touch mark, its input was
+moved from the tie net to ``net558`` (the output of ``input558``, 0.2 um
+away), the wires of both nets were removed, and the cell was renamed
+``used_1_2_inv``. The change is not a fix of the design, only a test of the
+rounds. ``round_end.tcl`` took the renamed cell for a new one and left it
+where it was, since its site was legal, and routed both nets again without
+a marker, in 9 s.
+
+Every component of the DEF, fill and decap cells included, kept its master
+and place, so only the wiring changed. ``eco/count_changes.py`` counted
+one cell added and one removed (the rename) and none moved, and the check
+passed with one cell in use. The bank round was also run a second time with
+the committed scripts, and wrote a byte-identical DEF.
+
+5 Sign-off
 ==========
 
 The router's own ``check_setup`` on the bank's output lists the 42 spare
