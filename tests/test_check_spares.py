@@ -135,7 +135,7 @@ MISSES = [
     ("input on a logic net",
      edited(("( spare_0_1_aoi22 B2 ) ", ""), ("( u_inv_a Y ) ( u_and_b A )", "( u_inv_a Y ) ( spare_0_1_aoi22 B2 ) ( u_and_b A )")),
      "30", "MISS tied: spare_0_1_aoi22/B2 is on n_a"),
-    ("tie net shared with logic",
+    ("tie net joined to logic",
      edited(("( spare_0_0_dff1 D ) ( spare_0_0_tie L )", "( spare_0_0_dff1 D ) ( u_inv_e A ) ( spare_0_0_tie L )")),
      "30", "shares spare_0_0_tie_low with u_inv_e/A"),
     ("group tied by a tie cell of the logic",
