@@ -36,6 +36,8 @@ ECO_FLOW_ARGS    = CLK_PERIOD_PS=$(ECO_PERIOD_PS) VTS="$(ECO_VTS)" ASAP7_USE_VT=
 # ---------------------------------------------------------------------------
 BANK_ECO        := $(ECO_ROOT)/l2c_bank_eco
 TOP_ECO         := $(ECO_ROOT)/calvert_l2c_eco
+BANK_WAKE       := $(ECO_ROOT)/l2c_bank_wake
+TOP_WAKE        := $(ECO_ROOT)/calvert_l2c_wake
 
 ECO_BASE_l2c_bank        := $(ECO_ROOT)/l2c_bank
 ECO_BUILD_l2c_bank       := $(BANK_ECO)
@@ -52,6 +54,31 @@ ECO_MACRO_LIBS_calvert_l2c = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46
 ECO_ENV_calvert_l2c      :=
 ECO_NEEDS_calvert_l2c    := eco-base-calvert_l2c eco-top-bank-views
 
+# Early-wake revision: rounds on the 1.06 GHz revision's routed levels. The
+# top's first round applies the functional patch of wake-patch.
+ECO_BASE_l2c_bank_wake       := $(BANK_ECO)
+ECO_BUILD_l2c_bank_wake      := $(BANK_WAKE)
+ECO_LAYERS_l2c_bank_wake     := $(ECO_LAYERS_l2c_bank)
+ECO_MACRO_LIBS_l2c_bank_wake  = $(call ECO_MACRO_LIBS_l2c_bank,$(1))
+ECO_ENV_l2c_bank_wake        := $(ECO_ENV_l2c_bank)
+ECO_NEEDS_l2c_bank_wake      := eco-bank
+ECO_ROUND_INPUTS_l2c_bank_wake := $(ROOT)/eco/spares.tcl
+
+ECO_BASE_calvert_l2c_wake    := $(TOP_ECO)
+ECO_BUILD_calvert_l2c_wake   := $(TOP_WAKE)
+ECO_LAYERS_calvert_l2c_wake  := $(ECO_LAYERS_calvert_l2c)
+ECO_MACRO_LIBS_calvert_l2c_wake = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46,$(ECO_LIB_DIR)/$(macro).lib) \
+                                  $(TOP_WAKE)/bank/l2c_bank_$(1).lib
+ECO_ENV_calvert_l2c_wake     := ECO_PATCH=$(TOP_WAKE)/patch/patch.tcl
+ECO_NEEDS_calvert_l2c_wake   := eco-top wake-top-bank-views wake-patch
+ECO_ROUND_INPUTS_calvert_l2c_wake := $(ROOT)/eco/spares.tcl $(TOP_WAKE)/patch/patch.tcl
+
+ECO_DESIGN_l2c_bank          := l2c_bank
+ECO_DESIGN_calvert_l2c       := calvert_l2c
+ECO_DESIGN_l2c_bank_wake     := l2c_bank
+ECO_DESIGN_calvert_l2c_wake  := calvert_l2c
+ECO_LEVELS      := l2c_bank calvert_l2c l2c_bank_wake calvert_l2c_wake
+
 # Round scripts of a level, in the order of their names
 eco_rounds       = $(basename $(notdir $(sort $(wildcard $(ROOT)/eco/$(1)/*.tcl))))
 eco_last         = $(or $(lastword $(call eco_rounds,$(1))),start)
@@ -63,7 +90,7 @@ eco_libs         = $(call eco_cell_libs,$(2)) $(call ECO_MACRO_LIBS_$(1),$(2))
 # $(1) level, $(2) database name under rounds/
 define ECO_TIMING
 $(foreach corner,SS FF,env CLK_PERIOD_PS=$(ECO_PERIOD_PS) REPORT_LIBS="$(call eco_libs,$(1),$(corner))" \
-    REPORT_ODB=$(ECO_BUILD_$(1))/rounds/$(2).odb REPORT_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+    REPORT_ODB=$(ECO_BUILD_$(1))/rounds/$(2).odb REPORT_SDC=$(ROOT)/constraints/$(ECO_DESIGN_$(1))_func.sdc \
     REPORT_RULES=$(ECO_RULES) REPORT_OUT=$(ECO_BUILD_$(1))/timing/$(2)_$(corner) \
     $(LAYOUT_EXE) -exit $(ROOT)/flow/scripts/report_routed.tcl \
     > $(ECO_BUILD_$(1))/timing/$(2)_$(corner).log 2>&1 \
@@ -78,14 +105,14 @@ define ECO_START
 eco-$(1)-start: $(ECO_NEEDS_$(1))
 	@mkdir -p $(ECO_BUILD_$(1))/rounds $(ECO_BUILD_$(1))/timing
 	@$(ECO_STAGE) $(ECO_BUILD_$(1))/stamps/start.sha256 \
-	    --inputs $(ECO_BASE_$(1))/results/asap7/$(1)/base/5_route.odb $(ECO_BASE_$(1))/views/$(1)_final.def \
+	    --inputs $(ECO_BASE_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.odb $(ECO_BASE_$(1))/views/$(ECO_DESIGN_$(1))_final.def \
 	             $(ECO_BASE_$(1))/floorplan/floorplan.mk $(ROOT)/flow/scripts/report_routed.tcl \
-	             $(ROOT)/constraints/$(1)_func.sdc $(call eco_libs,$(1),SS) $(call eco_libs,$(1),FF) \
+	             $(ROOT)/constraints/$(ECO_DESIGN_$(1))_func.sdc $(call eco_libs,$(1),SS) $(call eco_libs,$(1),FF) \
 	    --values "$(ECO_PERIOD_PS)" "$(ECO_VTS)" "$(ECO_ENV_$(1))" \
 	    --outputs $(ECO_BUILD_$(1))/rounds/start.odb $(ECO_BUILD_$(1))/rounds/start.def -- \
 	    bash -c 'set -e; rm -rf $(ECO_BUILD_$(1))/floorplan; cp -r $(ECO_BASE_$(1))/floorplan $(ECO_BUILD_$(1))/floorplan; \
-	             cp $(ECO_BASE_$(1))/results/asap7/$(1)/base/5_route.odb $(ECO_BUILD_$(1))/rounds/start.odb; \
-	             cp $(ECO_BASE_$(1))/views/$(1)_final.def $(ECO_BUILD_$(1))/rounds/start.def; \
+	             cp $(ECO_BASE_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.odb $(ECO_BUILD_$(1))/rounds/start.odb; \
+	             cp $(ECO_BASE_$(1))/views/$(ECO_DESIGN_$(1))_final.def $(ECO_BUILD_$(1))/rounds/start.def; \
 	             $(call ECO_TIMING,$(1),start)'
 endef
 
@@ -99,12 +126,12 @@ eco-$(1)-$(2): eco-$(1)-$(3)
 	@$(ECO_STAGE) $(ECO_BUILD_$(1))/stamps/$(2).sha256 \
 	    --inputs $(ECO_BUILD_$(1))/stamps/$(3).sha256 $(ROOT)/eco/$(1)/$(2).tcl \
 	             $(ROOT)/eco/round_start.tcl $(ROOT)/eco/round_end.tcl $(ROOT)/eco/count_changes.py \
-	             $(ROOT)/flow/scripts/check_vt_share.py \
+	             $(ROOT)/flow/scripts/check_vt_share.py $(ECO_ROUND_INPUTS_$(1)) \
 	    --values "$(THREADS)" "$(ECO_LEFS)" "$(ECO_LAYERS_$(1))" "$(ECO_DONT_USE)" "$(ECO_FILL_CELLS)" \
 	    --outputs $(foreach kind,odb def v sdc,$(ECO_BUILD_$(1))/rounds/$(2).$(kind)) -- \
 	    bash -c 'set -e; \
 	             env $(ECO_ENV_$(1)) CLK_PERIOD_PS=$(ECO_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	                 ECO_IN=$(ECO_BUILD_$(1))/rounds/$(3).odb ECO_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+	                 ECO_IN=$(ECO_BUILD_$(1))/rounds/$(3).odb ECO_SDC=$(ROOT)/constraints/$(ECO_DESIGN_$(1))_func.sdc \
 	                 ECO_SLOW_LIBS="$(call eco_libs,$(1),SS)" ECO_FAST_LIBS="$(call eco_libs,$(1),FF)" \
 	                 ECO_LEFS="$(ECO_LEFS)" ECO_RULES=$(ECO_RULES) ECO_LAYERS=$(ECO_LAYERS_$(1)) \
 	                 ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -130,18 +157,18 @@ eco-$(1)-rounds: eco-$(1)-$(call eco_last,$(1))
 	@$(ECO_STAGE) $(ECO_BUILD_$(1))/stamps/rounds.sha256 \
 	    --inputs $(ECO_BUILD_$(1))/stamps/$(call eco_last,$(1)).sha256 \
 	    --values "$(call eco_rounds,$(1))" \
-	    --outputs $(ECO_BUILD_$(1))/results/asap7/$(1)/base/5_route.odb $(ECO_BUILD_$(1))/results/asap7/$(1)/base/5_route.sdc -- \
-	    bash -c 'set -e; mkdir -p $(ECO_BUILD_$(1))/results/asap7/$(1)/base; \
-	             cp $(ECO_BUILD_$(1))/rounds/$(call eco_last,$(1)).odb $(ECO_BUILD_$(1))/results/asap7/$(1)/base/5_route.odb; \
+	    --outputs $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.odb $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.sdc -- \
+	    bash -c 'set -e; mkdir -p $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base; \
+	             cp $(ECO_BUILD_$(1))/rounds/$(call eco_last,$(1)).odb $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.odb; \
 	             if [ -f $(ECO_BUILD_$(1))/rounds/$(call eco_last,$(1)).sdc ]; then \
-	                 cp $(ECO_BUILD_$(1))/rounds/$(call eco_last,$(1)).sdc $(ECO_BUILD_$(1))/results/asap7/$(1)/base/5_route.sdc; \
-	             else cp $(ECO_BASE_$(1))/results/asap7/$(1)/base/5_route.sdc $(ECO_BUILD_$(1))/results/asap7/$(1)/base/5_route.sdc; fi'
+	                 cp $(ECO_BUILD_$(1))/rounds/$(call eco_last,$(1)).sdc $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.sdc; \
+	             else cp $(ECO_BASE_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.sdc $(ECO_BUILD_$(1))/results/asap7/$(ECO_DESIGN_$(1))/base/5_route.sdc; fi'
 endef
 
 # Each round reads the database of the one before it, the first the start
 eco_pairs        = $(filter-out %:,$(join $(addsuffix :,start $(call eco_rounds,$(1))),$(call eco_rounds,$(1))))
 
-$(foreach level,l2c_bank calvert_l2c,\
+$(foreach level,$(ECO_LEVELS),\
   $(eval $(call ECO_START,$(level))) \
   $(foreach pair,$(call eco_pairs,$(level)),\
     $(eval $(call ECO_ROUND,$(level),$(lastword $(subst :, ,$(pair))),$(firstword $(subst :, ,$(pair)))))) \
@@ -179,10 +206,50 @@ eco-top: eco-calvert_l2c-rounds
 eco: eco-bank eco-top
 
 # ---------------------------------------------------------------------------
+# Early-wake revision: spares in the bank, functional patch at the top
+# ---------------------------------------------------------------------------
+BANK_WAKE_FLOW   = $(BANK_FLOW) BUILD=$(BANK_WAKE) $(ECO_FLOW_ARGS)
+BANK_WAKE_RESULTS = $(BANK_WAKE)/results/asap7/l2c_bank/base
+TOP_WAKE_FLOW    = $(TOP_FLOW) BUILD=$(TOP_WAKE) BANK_ROUTED=$(BANK_WAKE)/views BANK_RESULTS=$(BANK_WAKE_RESULTS) \
+                   ADDITIONAL_GDS=$(BANK_WAKE_RESULTS)/6_final.gds $(ECO_FLOW_ARGS)
+WAKE_DEFINES    := L2C_REVISION=1
+WAKE_SYNTH      := $(TOP_WAKE)/synth/calvert_l2c.v
+
+wake-bank: eco-l2c_bank_wake-rounds
+	$(BANK_WAKE_FLOW) views
+
+wake-top-bank-views: wake-bank
+	$(TOP_WAKE_FLOW) bank-views
+
+# The changed RTL, synthesized as the base is but at the revision's period
+wake-synth: wake-top-bank-views
+	$(TOP_FLOW) BUILD=$(TOP_WAKE) BANK_ROUTED=$(BANK_WAKE)/views BANK_RESULTS=$(BANK_WAKE_RESULTS) \
+	    CLK_PERIOD_PS=$(ECO_PERIOD_PS) RTL_DEFINES="$(WAKE_DEFINES)" synth
+
+# Patch from the 1.06 GHz revision's final netlist to the synthesized one
+wake-patch: wake-synth eco-top
+	@mkdir -p $(TOP_WAKE)/patch
+	@$(ECO_STAGE) $(TOP_WAKE)/stamps/patch.sha256 \
+	    --inputs $(WAKE_SYNTH) $(TOP_ECO)/views/calvert_l2c_final.v $(TOP_ECO)/views/calvert_l2c_final.def \
+	             $(ROOT)/flow/scripts/eco_patch.py $(call eco_cell_libs,SS) \
+	    --outputs $(TOP_WAKE)/patch/patch.tcl $(TOP_WAKE)/patch/report.txt -- \
+	    bash -c 'set -e; python3 $(ROOT)/flow/scripts/eco_patch.py --top calvert_l2c --new $(WAKE_SYNTH) \
+	                 --old $(TOP_ECO)/views/calvert_l2c_final.v --def $(TOP_ECO)/views/calvert_l2c_final.def \
+	                 --liberty $(call eco_cell_libs,SS) --work $(TOP_WAKE)/patch/work \
+	                 --tcl $(TOP_WAKE)/patch/patch.tcl --report $(TOP_WAKE)/patch/report.txt \
+	                 > $(TOP_WAKE)/patch/patch.log 2>&1 || { tail -20 $(TOP_WAKE)/patch/patch.log; exit 1; }; \
+	             cat $(TOP_WAKE)/patch/patch.log'
+
+wake-top: eco-calvert_l2c_wake-rounds
+	$(TOP_WAKE_FLOW) views
+
+wake: wake-bank wake-top
+
+# ---------------------------------------------------------------------------
 # Timing of every round, proofs and sign-off of the revision
 # ---------------------------------------------------------------------------
 eco-timing:
-	@$(foreach level,l2c_bank calvert_l2c,$(foreach stage,start $(call eco_rounds,$(level)),$(foreach corner,SS FF,\
+	@$(foreach level,$(ECO_LEVELS),$(foreach stage,start $(call eco_rounds,$(level)),$(foreach corner,SS FF,\
 	    if [ -f $(ECO_BUILD_$(level))/timing/$(stage)_$(corner).summary ]; then \
 	        printf '%-12s %-16s %s  %s\n' $(level) $(stage) $(corner) \
 	            "$$(grep -E '^(worst|tns)' $(ECO_BUILD_$(level))/timing/$(stage)_$(corner).summary | tr '\n' ' ')"; \
@@ -213,7 +280,8 @@ eco-vt-check: eco
 eco-signoff: signoff-l2c_bank_eco signoff-calvert_l2c_eco
 	$(MAKE) --no-print-directory eco-vt-check
 
+.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch
 .PHONY: eco eco-bank eco-top eco-top-bank-views eco-timing eco-vt-check eco-equivalence eco-equivalence-bank eco-equivalence-top \
         eco-signoff eco-base-l2c_bank eco-base-calvert_l2c \
-        $(foreach level,l2c_bank calvert_l2c,eco-$(level)-start eco-$(level)-rounds \
+        $(foreach level,$(ECO_LEVELS),eco-$(level)-start eco-$(level)-rounds \
             $(foreach round,$(call eco_rounds,$(level)),eco-$(level)-$(round)))
