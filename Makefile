@@ -16,7 +16,7 @@ include mk/model.mk
 
 .PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff handoff-timing \
         equivalence equivalence-frozen early floorplan-check-bank place layout views \
-        scan-check fourstate vt-check signoff clean \
+        scan-check fourstate vt-check mutant-proofs signoff clean \
         signoff-l2c_bank signoff-calvert_l2c signoff-l2c_bank_eco signoff-calvert_l2c_eco \
         floorplan-check-top flat-timing-base flat-timing-eco
 
@@ -40,6 +40,10 @@ fourstate:
 	bash tests/fourstate/run.sh rtl
 
 test: pytest unit bench fourstate
+
+# Proofs of no effect for surviving mutants, each with its seeded cases
+mutant-proofs:
+	python3 tests/proofs/run_proofs.py --out $(BUILD)/proofs
 
 # ---------------------------------------------------------------------------
 # Layout stages

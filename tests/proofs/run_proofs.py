@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# run_proofs.py  Formal proofs of the surviving mutants
+# ===========================================================================
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+
+# ---------------------------------------------------------------------------
+# Proofs and their cases
+# ---------------------------------------------------------------------------
+# Each change is an exact text and its replacement, and must match once.
+# The mutant case is proven by k-induction. Every seeded case must fail with
+# a trace from the start state.
+
+# Kind compare of the stage 3 write flag stuck at 1
+MUTANT_90 = (
+    "  assign stage3_write = stage_bankop[3] & (stage_kind[3] != KIND_READ);\n",
+    "  assign stage3_write = stage_bankop[3] & 1'b1;\n",
+)
+
+# Replay condition stuck at 0 for the clear of wait_any
+MUTANT_108 = (
+    "        if (replay_issue && cand_onehot[i]) begin\n"
+    "          parked[i]   <= 1'b0;\n"
+    "          wait_any[i] <= 1'b0;\n"
+    "        end\n",
+    "        if (replay_issue && cand_onehot[i]) begin\n"
+    "          parked[i]   <= 1'b0;\n"
+    "        end\n"
+    "        if (1'b0) begin\n"
+    "          wait_any[i] <= 1'b0;\n"
+    "        end\n",
+)
+
+PROOFS = {
+    "mutant_90": {
+        "module": "l2c_arbiter",
+        "files": ["l2c_pkg.sv", "l2c_arbiter.sv"],
+        "cases": {
+            "mutant": {"rtl": [MUTANT_90]},
+            "whole_flag": {"rtl": [(
+                MUTANT_90[0],
+                "  assign stage3_write = 1'b1;\n",
+            )]},
+            "beat_1_source": {"rtl": [(
+                "  assign wbus_from_fill = stage3_write ? (stage_kind[3] == KIND_FILL)"
+                " : (stage_kind[4] == KIND_FILL);\n",
+                "  assign wbus_from_fill = stage3_write ? (stage_kind[3] == KIND_FILL)"
+                " : (stage_kind[4] != KIND_READ);\n",
+            )]},
+        },
+    },
+    "mutant_108": {
+        "module": "l2c_dab",
+        "files": ["l2c_pkg.sv", "l2c_sram_dab_header.sv", "l2c_sram_dab_data.sv", "l2c_dab.sv"],
+        "cases": {
+            "mutant": {"rtl": [MUTANT_108]},
+            "replay_clear": {"rtl": [(
+                MUTANT_108[0],
+                "        if (1'b0) begin\n"
+                "          parked[i]   <= 1'b0;\n"
+                "          wait_any[i] <= 1'b0;\n"
+                "        end\n",
+            )]},
+            "no_completion_rule": {
+                "rtl": [MUTANT_108],
+                "harness": [(
+                    "    if (complete_valid) begin\n"
+                    "      assume (!original.complete[writeback_entry]);\n"
+                    "    end\n",
+                    "",
+                )],
+            },
+        },
+    },
+}
+
+
+class SetupError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# Copies
+# ---------------------------------------------------------------------------
+def apply_changes(text, changes, where):
+    for old, new in changes:
+        count = text.count(old)
+        if count != 1:
+            first = old.strip().splitlines()[0]
+            raise SetupError(f"{where}: change matches {count} times, not once: {first}")
+        text = text.replace(old, new)
+    return text
+
+
+# The mutant check reads the RTL without its concurrent assertions, and
+# the SystemVerilog reader takes none, so both copies leave them out.
+def strip_concurrent_assertions(text):
+    text, properties = re.subn(r"\n[ \t]*property\s+\w+;.*?endproperty[ \t]*(?=\n)", "", text,
+                               flags=re.S)
+    pieces = []
+    position = 0
+    asserts = 0
+    for match in re.finditer(r"assert\s+property\s*\(", text):
+        if match.start() < position:
+            continue
+        pieces.append(text[position:match.start()])
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            depth += {"(": 1, ")": -1}.get(text[index], 0)
+            index += 1
+        tail = re.match(r"\s*;", text[index:])
+        if depth or not tail:
+            raise SetupError("concurrent assertion without its closing ');'")
+        position = index + tail.end()
+        asserts += 1
+    pieces.append(text[position:])
+    return "".join(pieces), properties, asserts
+
+
+def prepare_case(proof_name, proof, case, folder, rtl):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    module = proof["module"]
+    left_out = 0
+    for name in proof["files"]:
+        source = rtl / name
+        if not source.is_file():
+            raise SetupError(f"missing {source}")
+        text = source.read_text()
+        if name != f"{module}.sv":
+            (folder / name).write_text(text)
+            continue
+        text, properties, asserts = strip_concurrent_assertions(text)
+        left_out += asserts
+        (folder / name).write_text(text)
+        mutant = apply_changes(text, [(f"module {module}\n", f"module {module}_mutant\n")],
+                               f"{name} module name")
+        mutant = apply_changes(mutant, case.get("rtl", []), name)
+        (folder / f"{module}_mutant.sv").write_text(mutant)
+    harness = (HERE / f"{proof_name}.sv").read_text()
+    harness = apply_changes(harness, case.get("harness", []), f"{proof_name}.sv")
+    (folder / f"{proof_name}.sv").write_text(harness)
+    shutil.copy(HERE / f"{proof_name}.sby", folder)
+    return left_out
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+def run_sby(folder, proof_name, task, timeout):
+    command = ["sby", "-f", f"{proof_name}.sby", task]
+    log = folder / "sby.log"
+    start = time.monotonic()
+    with open(log, "w") as handle:
+        try:
+            process = subprocess.Popen(command, cwd=folder, stdout=handle,
+                                       stderr=subprocess.STDOUT, start_new_session=True)
+        except OSError as error:
+            handle.write(f"{error}\n")
+            return "NOT_RUN", 0.0, log
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "TIMEOUT", time.monotonic() - start, log
+    elapsed = time.monotonic() - start
+    status_file = folder / f"{proof_name}_{task}" / "status"
+    status = status_file.read_text().split()[0] if status_file.is_file() else "NO_STATUS"
+    return status, elapsed, log
+
+
+def failed_assertions(log, harness):
+    lines = harness.read_text().splitlines()
+    first = {}
+    for match in re.finditer(r"failed assertion \S+ at \S+?\.sv:(\d+)\.\S+ step (\d+)", log.read_text()):
+        line, step = int(match.group(1)), int(match.group(2))
+        if line not in first or step < first[line]:
+            first[line] = step
+    return sorted((step, line, lines[line - 1].strip()) for line, step in first.items())
+
+
+def run_case(proof_name, proof, case_name, case, out, rtl, timeout):
+    folder = out / proof_name / case_name
+    try:
+        left_out = prepare_case(proof_name, proof, case, folder, rtl)
+    except SetupError as error:
+        return False, [f"{proof_name} {case_name}: FAIL, the copy could not be made: {error}"]
+    task = "proof" if case_name == "mutant" else "seeded"
+    status, elapsed, log = run_sby(folder, proof_name, task, timeout)
+    head = f"{proof_name} {case_name}:"
+    note = f"in {elapsed:.0f} s, {left_out} concurrent assertion statements left out (log {log})"
+
+    if task == "proof":
+        proven = status == "PASS" and "successful proof by k-induction" in log.read_text()
+        if proven:
+            return True, [f"{head} PASS, proven by k-induction {note}"]
+        return False, [f"{head} FAIL, not proven ({status}) {note}"]
+
+    failures = failed_assertions(log, folder / f"{proof_name}.sv")
+    if status == "FAIL" and failures:
+        report = [f"{head} PASS, caught at step {failures[0][0]} {note}"]
+        report += [f"    step {step:2d}  line {line:3d}  {text}" for step, line, text in failures]
+        return True, report
+    if status == "FAIL":
+        return False, [f"{head} FAIL, no failed assertion found in the log {note}"]
+    return False, [f"{head} FAIL, the seeded case was not caught ({status}) {note}"]
+
+
+def tool_versions():
+    versions = []
+    for command in (["yosys", "-V"], ["sby", "--version"], ["yices", "--version"]):
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+            versions.append(result.stdout.strip().splitlines()[0])
+        except (OSError, IndexError, subprocess.TimeoutExpired):
+            versions.append(f"{command[0]}: not found")
+    return versions
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "proofs")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS))
+    args = parser.parse_args()
+
+    for name in args.proofs:
+        if name not in PROOFS:
+            print(f"mutant-proofs: FAIL, no proof named {name}")
+            return 1
+
+    # Versions and commit
+    report = [f"tool: {version}" for version in tool_versions()]
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
+                            capture_output=True, text=True).stdout.strip() or "unknown"
+    dirty = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "rtl", "tests/proofs"],
+                           capture_output=True, text=True).stdout.strip()
+    report.append(f"commit: {commit}{' with local changes' if dirty else ''}")
+    report.append(f"rtl: {args.rtl.resolve()}")
+    for line in report:
+        print(line, flush=True)
+
+    # Cases in turn
+    passed = 0
+    failed = 0
+    for proof_name in args.proofs:
+        for case_name, case in PROOFS[proof_name]["cases"].items():
+            good, lines = run_case(proof_name, PROOFS[proof_name], case_name, case, args.out,
+                                   args.rtl.resolve(), args.timeout)
+            for line in lines:
+                print(line, flush=True)
+            report += lines
+            passed += good
+            failed += not good
+
+    closing = f"{passed} passed, {failed} failed"
+    print(closing)
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "summary.txt").write_text("\n".join(report + [closing]) + "\n")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
