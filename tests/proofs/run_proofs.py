@@ -218,7 +218,7 @@ def run_case(proof_name, proof, case_name, case, out, rtl, timeout):
         return True, report
     if status == "FAIL":
         return False, [f"{head} FAIL, no failed assertion found in the log {note}"]
-    return False, [f"{head} FAIL, the seeded case was not caught ({status}) {note}"]
+    return False, [f"{head} FAIL, no failure of the seeded case ({status}) {note}"]
 
 
 def tool_versions():
