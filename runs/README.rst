@@ -188,4 +188,7 @@ File                           Contents
 ``release_1_0_1.rst``          Release 1.0.1: one call from a fresh clone,
                                and the hand-off folders read alone
 ``release_1_0_1.txt``          Lines of the reports of release-1.0.1
+``mutant_proofs_1.rst``        mutant-proofs-1: the proofs of the top's
+                               mutants 90 and 108 from the repository, with
+                               their seeded cases
 =============================  ==============================================
