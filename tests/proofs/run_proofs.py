@@ -105,10 +105,9 @@ def apply_changes(text, changes, where):
 
 
 # The mutant check reads the RTL without its concurrent assertions, and
-# the SystemVerilog reader takes none, so both copies leave them out.
+# the SystemVerilog reader refuses them, so both copies leave them out.
 def strip_concurrent_assertions(text):
-    text, properties = re.subn(r"\n[ \t]*property\s+\w+;.*?endproperty[ \t]*(?=\n)", "", text,
-                               flags=re.S)
+    text = re.sub(r"\n[ \t]*property\s+\w+;.*?endproperty[ \t]*(?=\n)", "", text, flags=re.S)
     pieces = []
     position = 0
     asserts = 0
@@ -127,7 +126,7 @@ def strip_concurrent_assertions(text):
         position = index + tail.end()
         asserts += 1
     pieces.append(text[position:])
-    return "".join(pieces), properties, asserts
+    return "".join(pieces), asserts
 
 
 def prepare_case(proof_name, proof, case, folder, rtl):
@@ -144,7 +143,7 @@ def prepare_case(proof_name, proof, case, folder, rtl):
         if name != f"{module}.sv":
             (folder / name).write_text(text)
             continue
-        text, properties, asserts = strip_concurrent_assertions(text)
+        text, asserts = strip_concurrent_assertions(text)
         left_out += asserts
         (folder / name).write_text(text)
         mutant = apply_changes(text, [(f"module {module}\n", f"module {module}_mutant\n")],
@@ -180,18 +179,24 @@ def run_sby(folder, proof_name, task, timeout):
             return "TIMEOUT", time.monotonic() - start, log
     elapsed = time.monotonic() - start
     status_file = folder / f"{proof_name}_{task}" / "status"
-    status = status_file.read_text().split()[0] if status_file.is_file() else "NO_STATUS"
-    return status, elapsed, log
+    words = status_file.read_text().split() if status_file.is_file() else []
+    return (words[0] if words else "NO_STATUS"), elapsed, log
 
 
 def failed_assertions(log, harness):
     lines = harness.read_text().splitlines()
     first = {}
-    for match in re.finditer(r"failed assertion \S+ at \S+?\.sv:(\d+)\.\S+ step (\d+)", log.read_text()):
-        line, step = int(match.group(1)), int(match.group(2))
-        if line not in first or step < first[line]:
-            first[line] = step
-    return sorted((step, line, lines[line - 1].strip()) for line, step in first.items())
+    for match in re.finditer(r"failed assertion \S+ at (\S+?\.sv):(\d+)\.\S+ step (\d+)",
+                             log.read_text()):
+        place = (match.group(1), int(match.group(2)))
+        step = int(match.group(3))
+        if place not in first or step < first[place]:
+            first[place] = step
+    failures = []
+    for (name, line), step in first.items():
+        text = lines[line - 1].strip() if name == harness.name else f"{name}:{line}"
+        failures.append((step, line, text))
+    return sorted(failures)
 
 
 def run_case(proof_name, proof, case_name, case, out, rtl, timeout):
