@@ -84,6 +84,9 @@ Mutant 108 without the first rule      differs after 7 cycles  lemma fails at st
 The earlier copies cannot be compared line by line, so it is not known
 which output their figure of 7 cycles counted.
 
+The target was run again at commit ``08b446b``, after a change to its
+messages only, and gave the same verdicts, failing steps and assertions.
+
 3 Checks of the target
 ======================
 
@@ -99,7 +102,18 @@ found no failure and failed the target, and mutant 108 without its lemma on
 The same scratch copy showed that mutant 90 is also proven at depth 8
 without its two lemmas. They stay in, as proven facts.
 
-4 Not checked
+4 Equivalence checker
+=====================
+
+In mutant-eq-trial-1 the flow's equivalence checker was tried on mutant 90,
+with each copy wrapped in a view of every output that the proof compares
+and the changed copy synthesized (``tools/README.rst``, Section 3). It
+found the whole flag stuck at 1 not equal in 2 s, but gave no answer on
+mutant 90 within its budget of 600 s, also with a looser start state. The
+proofs therefore stay on the open tools. With only the read ports, the
+write bus and ``credit_hold`` in the view, it proved mutant 90 equal.
+
+5 Not checked
 =============
 
 - The proofs cover one module each, not the slice. The rules of mutant 108
@@ -113,3 +127,5 @@ without its two lemmas. They stay in, as proven facts.
 - The bank's proofs of the testbench document, Section 5.3, are not part
   of this target.
 - The sign-off's mutant check was not run again.
+- Mutant 108 was not tried in the equivalence checker, whose only rule on
+  an input is a constant.
