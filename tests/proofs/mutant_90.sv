@@ -95,7 +95,7 @@ module mutant_90
   end
 
   // Cycles in which a bank takes a write's beats
-  // A write or fill issued in cycle t has its beat 0 on the write bus in
+  // A write or fill chosen in cycle t has its beat 0 on the write bus in
   // cycle t+5 and its beat 1 in t+6. The stages are cleared by rst_n as the
   // arbiter's are, because a bank never sees a write that the reset caught.
   logic [STAGES:0] write_stage;
@@ -200,7 +200,7 @@ module mutant_90
     end
   end
 
-  // Lemma of issue spacing
+  // Lemma of bank spacing
   always_comb begin
     for (int k = 0; k < STAGES - 1; k++) begin
       assert (!(original.stage_bankop[k] && original.stage_bankop[k+1]));
