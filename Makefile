@@ -87,13 +87,20 @@ $(foreach mode,func shift,python3 flow/scripts/handoff_sdc.py write --sdc constr
     --resolved $(foreach corner,SS TT FF,$(HANDOFF_WORK)/$(1)/$(mode)_$(corner));)
 endef
 
-# Hand-off views of both revisions, the base at 1.02 GHz and the ECO
-# revision at 1.06 GHz, with their sums. No hand-off SDC may source a file
-# or read the environment.
-handoff: layout eco
+# Hand-off views of the three revisions, the base at 1.02 GHz, the ECO
+# revision and the early-wake revision at 1.06 GHz, with the ID register's
+# value and their sums. No hand-off SDC may source a file or read the
+# environment.
+HANDOFF_REVISIONS := base_1p02ghz eco_1p06ghz wake_1p06ghz
+
+handoff: layout eco wake
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(call HANDOFF_REVISION,base_1p02ghz,build/calvert_l2c,build/l2c_bank,980,$(TOP_FLOW),base (1.02 GHz))
 	$(call HANDOFF_REVISION,eco_1p06ghz,build/calvert_l2c_eco,build/l2c_bank_eco,943,$(TOP_ECO_FLOW),ECO (1.06 GHz))
+	$(call HANDOFF_REVISION,wake_1p06ghz,build/calvert_l2c_wake,build/l2c_bank_wake,943,$(TOP_WAKE_FLOW),early-wake (1.06 GHz))
+	printf 'ID 0x4C320018\nREVISION 0\n' > $(HANDOFF)/base_1p02ghz/id.txt
+	printf 'ID 0x4C320018\nREVISION 0\n' > $(HANDOFF)/eco_1p06ghz/id.txt
+	printf 'ID 0x4C320118\nREVISION 1\n' > $(HANDOFF)/wake_1p06ghz/id.txt
 	python3 flow/scripts/handoff_sdc.py check $(HANDOFF)/*/*.sdc
 	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
 
@@ -104,9 +111,10 @@ HANDOFF_READ    := $(BUILD)/handoff_read
 
 handoff-timing:
 	@rm -rf $(HANDOFF_READ)
-	$(TOP_FLOW) handoff-read VTS="LVT RVT SLVT" HANDOFF=$(HANDOFF) HANDOFF_READ=$(HANDOFF_READ)
+	$(TOP_FLOW) handoff-read VTS="LVT RVT SLVT" HANDOFF=$(HANDOFF) HANDOFF_READ=$(HANDOFF_READ) \
+	    HANDOFF_REVISIONS="$(HANDOFF_REVISIONS)"
 	python3 flow/scripts/handoff_compare.py --read $(HANDOFF_READ) --flow $(HANDOFF_WORK) \
-	    --handoff $(HANDOFF) --out $(HANDOFF_READ)/summary.txt
+	    --handoff $(HANDOFF) --revisions $(HANDOFF_REVISIONS) --out $(HANDOFF_READ)/summary.txt
 
 equivalence:
 	$(BANK_FLOW) equivalence
@@ -188,11 +196,14 @@ vt-check:
 # fails at the end.
 SIGNOFF_ARGS     = -j $(SIGNOFF_CORES) $(if $(RELEASE),--release)
 ECO_FLAT_DIR    := $(BUILD)/calvert_l2c_eco/timing_flat_943
+WAKE_FLAT_DIR   := $(BUILD)/calvert_l2c_wake/timing_flat_943
 SIGNOFF_STEPS   := signoff-l2c_bank signoff-calvert_l2c scan-check fourstate vt-check \
                    floorplan-check-top flat-timing-base \
-                   signoff-l2c_bank_eco signoff-calvert_l2c_eco eco-vt-check eco-equivalence flat-timing-eco
+                   signoff-l2c_bank_eco signoff-calvert_l2c_eco eco-vt-check eco-equivalence flat-timing-eco \
+                   signoff-l2c_bank_wake signoff-calvert_l2c_wake wake-scan-check wake-fourstate wake-vt-check \
+                   wake-floorplan-check wake-spares-check wake-equivalence flat-timing-wake
 
-signoff: layout
+signoff: layout eco wake
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
@@ -205,6 +216,9 @@ signoff-l2c_bank signoff-calvert_l2c: layout
 	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_ARGS)
 
 signoff-l2c_bank_eco signoff-calvert_l2c_eco: eco
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_ARGS)
+
+signoff-l2c_bank_wake signoff-calvert_l2c_wake: wake
 	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(SIGNOFF_ARGS)
 
 floorplan-check-top:
@@ -220,6 +234,35 @@ flat-timing-eco:
 	    FLAT_BANK_DIR=$(BUILD)/signoff/l2c_bank_eco REVISION_DIR=$(ECO_FLAT_DIR)
 	python3 flow/scripts/timing_met.py \
 	    $(foreach level,l2c_bank calvert_l2c,$(foreach corner,SS FF,$(ECO_FLAT_DIR)/$(level)_$(corner).summary))
+
+# Early-wake revision: flat timing at 943 ps, scan shift, four-state reset,
+# threshold share, floorplan against the 1.06 GHz revision, spare cells
+flat-timing-wake:
+	$(TOP_FLOW) revision-timing VTS="LVT RVT SLVT" FLAT_TOP_DIR=$(BUILD)/signoff/calvert_l2c_wake \
+	    FLAT_BANK_DIR=$(BUILD)/signoff/l2c_bank_wake REVISION_DIR=$(WAKE_FLAT_DIR)
+	python3 flow/scripts/timing_met.py \
+	    $(foreach level,l2c_bank calvert_l2c,$(foreach corner,SS FF,$(WAKE_FLAT_DIR)/$(level)_$(corner).summary))
+
+wake-scan-check:
+	bash tests/scan/run.sh l2c_bank_wake_final --top l2c_bank \
+	    --netlist build/l2c_bank_wake/views/l2c_bank_final.v
+	bash tests/scan/run.sh calvert_l2c_wake_final --top calvert_l2c \
+	    --netlist build/calvert_l2c_wake/views/calvert_l2c_final.v \
+	    --netlist build/l2c_bank_wake/views/l2c_bank_final.v
+
+wake-fourstate:
+	FOURSTATE_DEFINES="$(WAKE_DEFINES)" bash tests/fourstate/run.sh rtl_wake
+
+wake-vt-check:
+	python3 flow/scripts/check_vt_share.py build/l2c_bank_wake/views/l2c_bank_final.v
+	python3 flow/scripts/check_vt_share.py build/calvert_l2c_wake/views/calvert_l2c_final.v
+
+wake-floorplan-check:
+	$(TOP_FLOW) check-floorplan BUILD=$(BUILD)/calvert_l2c_wake \
+	    TOP_DEF=$(BUILD)/calvert_l2c_wake/views/calvert_l2c_final.def \
+	    BANK_DEF=$(BUILD)/l2c_bank_wake/views/l2c_bank_final.def \
+	    FROZEN_TOP_DEF=$(BUILD)/calvert_l2c_eco/views/calvert_l2c_final.def \
+	    FROZEN_BANK_DEF=$(BUILD)/l2c_bank_eco/views/l2c_bank_final.def
 
 clean:
 	rm -rf $(BUILD)/*

@@ -245,6 +245,31 @@ wake-top: eco-calvert_l2c_wake-rounds
 
 wake: wake-bank wake-top
 
+# Spare groups of both levels, with the tables for the integration notes
+SPARE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+wake-spares-check: wake
+	python3 $(ROOT)/flow/scripts/check_spares.py --def $(BANK_WAKE)/views/l2c_bank_final.def \
+	    $(foreach lef,$(SPARE_CELL_LEFS) $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef),--lef $(lef)) \
+	    --pitch 35 --max-distance 35 --table $(BANK_WAKE)/spares.rst
+	python3 $(ROOT)/flow/scripts/check_spares.py --def $(TOP_WAKE)/views/calvert_l2c_final.def \
+	    $(foreach lef,$(SPARE_CELL_LEFS) $(foreach macro,fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_WAKE)/bank/l2c_bank.lef,--lef $(lef)) \
+	    --pitch 50 --max-distance 50 --table $(TOP_WAKE)/spares.rst
+
+# Each bank round against the 1.06 GHz revision's final netlist, and each
+# top round against the synthesized early-wake RTL
+wake-equivalence: wake
+	@for round in $(call eco_rounds,l2c_bank_wake); do \
+	    $(BANK_FLOW) VTS="$(ECO_VTS)" RTL_FILES=$(BANK_ECO)/views/l2c_bank_final.v \
+	        EQUIV_DIR=$(BANK_WAKE)/equivalence/$$round EQUIV_NETLIST=$(BANK_WAKE)/rounds/$$round.v \
+	        $(FROZEN_PROOF) || exit 1; \
+	done
+	@for round in $(call eco_rounds,calvert_l2c_wake); do \
+	    $(TOP_FLOW) VTS="$(ECO_VTS)" RTL_FILES=$(WAKE_SYNTH) SYNTH_STAGES=$(TOP_WAKE)/synth/stages \
+	        BANK_VIEWS=$(TOP_WAKE)/bank EQUIV_DIR=$(TOP_WAKE)/equivalence/$$round \
+	        EQUIV_NETLIST=$(TOP_WAKE)/rounds/$$round.v $(FROZEN_PROOF) || exit 1; \
+	done
+
 # ---------------------------------------------------------------------------
 # Timing of every round, proofs and sign-off of the revision
 # ---------------------------------------------------------------------------
@@ -280,7 +305,7 @@ eco-vt-check: eco
 eco-signoff: signoff-l2c_bank_eco signoff-calvert_l2c_eco
 	$(MAKE) --no-print-directory eco-vt-check
 
-.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch
+.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch wake-spares-check wake-equivalence
 .PHONY: eco eco-bank eco-top eco-top-bank-views eco-timing eco-vt-check eco-equivalence eco-equivalence-bank eco-equivalence-top \
         eco-signoff eco-base-l2c_bank eco-base-calvert_l2c \
         $(foreach level,$(ECO_LEVELS),eco-$(level)-start eco-$(level)-rounds \

@@ -123,11 +123,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--handoff", required=True, help="the hand-off folder of make handoff")
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--revisions", nargs="+", default=["base_1p02ghz", "eco_1p06ghz"])
     args = parser.parse_args()
     ARGS = args
 
     stems = sorted(glob.glob(os.path.join(args.read, "*.timing")))
-    expected = {f"{rev}_{mode}_{corner}_{tool}" for rev in ("base_1p02ghz", "eco_1p06ghz")
+    expected = {f"{rev}_{mode}_{corner}_{tool}" for rev in args.revisions
                 for mode in ("func", "shift") for corner in ("SS", "FF") for tool in TOOLS}
     names = {os.path.basename(stem)[:-len(".timing")] for stem in stems}
     misses = [f"no hand-off read of {name}" for name in sorted(expected - names)]

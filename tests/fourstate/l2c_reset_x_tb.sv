@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef L2C_REVISION
+`define L2C_REVISION 0
+`endif
+
 module l2c_reset_x_tb;
 
   import l2c_pkg::*;
@@ -15,6 +19,7 @@ module l2c_reset_x_tb;
   localparam int REPORT_LIMIT   = 10;
   localparam int FILL_DELAY     = 12;
   localparam int WB_RSP_DELAY   = 20;
+  localparam logic [31:0] ID_VALUE = {16'h4C32, 8'(`L2C_REVISION), 8'h18};
 
   // -------------------------------------------------------------------------
   // Clocks and ports
@@ -284,7 +289,7 @@ module l2c_reset_x_tb;
     // Register port
     reg_access(1'b1, REG_MODE, 32'h0, read_value);
     reg_access(1'b0, REG_ID, 32'h0, read_value);
-    if (read_value !== 32'h4c320018) begin
+    if (read_value !== ID_VALUE) begin
       $display("FAIL ID register read %h", read_value);
       errors_seen++;
     end

@@ -3,7 +3,8 @@
 # run.sh  Four-state reset check of the slice RTL
 # ===========================================================================
 # Usage: tests/fourstate/run.sh NAME [RTL_DIR]
-# RTL_DIR stands in for rtl/ (a copy under build/ for the failing case).
+# RTL_DIR stands in for rtl/ (a copy under build/ for the failing case), and
+# FOURSTATE_DEFINES lists the macros of a revision (NAME=VALUE).
 
 set -u
 
@@ -20,6 +21,9 @@ start=$(date +%s)
 # File list: fault package first, then models, RTL and bench
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 {
+    for define in ${FOURSTATE_DEFINES:-}; do
+        echo "+define+$define"
+    done
     echo "-v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     echo "$root/tb/macros/l2c_fault_pkg.sv"
     ls "$root"/tb/macros/*.sv | grep -v '/l2c_fault_pkg.sv$'
@@ -28,6 +32,9 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
     echo "$root/tests/fourstate/l2c_reset_x_tb.sv"
 } > "$out/files.f"
 while read -r file; do
+    if [[ $file == +define+* ]]; then
+        continue
+    fi
     if [ ! -f "${file#-v }" ]; then
         echo "fourstate: FAIL, missing $file"
         exit 1
