@@ -206,9 +206,9 @@ The top's round is written like the bank's, with its own pitch:
    source $::env(ECO_SCRIPTS)/round_end.tcl
 
 The pitch is set in the round script and not in the environment, because a
-round's stage runs again when its script changes. ``eco/spares.tcl`` is not
-among the inputs that ``eco/eco.mk`` lists for a round, so an edit of it
-alone does not run the round again.
+round's stage runs again when its script changes. ``eco/eco.mk`` lists
+``eco/spares.tcl`` among the inputs of every early-wake round, so an edit of
+it runs those rounds again.
 
 5.3 Check
 ---------
@@ -229,3 +229,61 @@ the group's centre and its place, for the integration notes.
    python3 flow/scripts/check_spares.py --def LEVEL_final.def \
        --lef CELLS.lef --lef MACRO.lef --pitch 35 --max-distance 35 \
        --table spares.rst
+
+6 Early-wake revision
+=====================
+
+The early-wake revision (datasheet, Section 1.3) changes one condition of
+standby mode. It is made on the routed databases of the 1.06 GHz revision,
+after the rounds of Section 2, and runs at the same period under the same
+limits. ``make wake`` builds it into ``build/l2c_bank_wake`` and
+``build/calvert_l2c_wake``, and the sign-off configurations are
+``signoff/l2c_bank_wake.toml`` and ``signoff/calvert_l2c_wake.toml``.
+
+=========  ======================  ========================================
+Level      Round                   Moves
+=========  ======================  ========================================
+bank       ``01_spares``           Spare groups (Section 5), nothing else
+top        ``01_function``         The functional patch, new cells in free
+                                   sites
+top        ``02_spares``           Spare groups (Section 5)
+=========  ======================  ========================================
+
+The bank's function does not change, so its only round adds the spares, and
+its ``[frozen]`` table keeps logic and placement as well as ports, pins, pin
+order and outline.
+
+6.1 Functional patch
+--------------------
+
+No tool derives a functional patch, so ``flow/scripts/eco_patch.py`` does it
+in the following steps (``make wake-patch``).
+
+1. The changed RTL is synthesized as the base is, with ``L2C_REVISION=1`` and
+   at 943 ps, into ``build/calvert_l2c_wake/synth``. This netlist is the
+   sign-off's ``files.synth``.
+2. Both netlists, the synthesized one and the final netlist of the 1.06 GHz
+   revision, are read with the cell functions of the Liberty files. Every
+   register state, input port and macro output is a free variable, named by
+   its instance and pin, so that the two netlists share them.
+3. Every end point (register and macro inputs, clock gate enables and
+   output ports) is compared in a miter of the two netlists. ABC's
+   functional reduction proves an output of the miter constant 0 where the
+   end point is unchanged. An end point that is not proved unchanged is
+   patched.
+4. The new netlist's fan-in cone of each changed end point is copied. A
+   simulation of 12,288 weighted random patterns proposes, for each net of
+   the cone, an old net with the same values (or the complement). Those
+   pairs are proved in a second miter, and the copy stops at every proved
+   pair, using the old net or an inverter of it.
+5. The old drivers of the changed end points are swept where nothing else
+   reads them, and then the cells that fed only those drivers.
+
+The patch is written as a Tcl script of database commands, which
+``eco/calvert_l2c_wake/01_function.tcl`` applies. The round places each new
+cell at the centre of the cells that it connects to, and ``round_end.tcl``
+legalizes it with every start cell locked and routes the changed nets. The
+patch's report (``build/calvert_l2c_wake/patch/report.txt``) lists the
+changed end points, the cells added and the cells removed. The removed cells
+are named under ``except`` in the top's ``[frozen]`` table, because the
+placement check counts a removed cell as moved.
