@@ -8,6 +8,11 @@ The cache model serves requests one at a time in acceptance order, which is
 the outcome the ordering rules of the interface datasheet (Section 6) ask
 for. The sleep controller model steps once per core clock cycle.
 
+The sleep controller takes the revision (Section 1.3 of the datasheet). In
+the early-wake revision, standby mode also wakes a bank while a miss to it
+has waited MISS_LATENCY minus WAKE_DELAY cycles, and revision 0 keeps the
+rule without it.
+
 The cache model also holds the outcomes of uncorrectable tag and data errors,
 failed mesh reads and resets of rst_n. It has no timing and no mesh, so it
 cannot express the rules that rest on them. A reset here takes effect
@@ -380,19 +385,32 @@ STANDBY = 1
 WAKING = 2
 DAB_WAKE_LEVEL = 24
 
+# Revisions
+BASE_REVISION = 0
+EARLY_WAKE_REVISION = 1
+ID_PREFIX = 0x4C32
+MSHR_ENTRIES = 24
+
+
+def id_value(revision, mshr_entries=MSHR_ENTRIES):
+    """ID register: prefix, REVISION in bits 15:8, MSHR count in 7:0."""
+    return (ID_PREFIX << 16) | ((revision & 0xFF) << 8) | (mshr_entries & 0xFF)
+
 
 @dataclass
 class Cycle:
     """Inputs of one core clock cycle, as the sleep controller sees them.
 
     act_issue and act_exec are the pin values, seen one cycle late. Misses
-    are named by MSHR index. A bank is idle when its pipeline is empty and no
+    are named by MSHR index, and allocate_bank gives the bank of each
+    allocated miss's line, in the order of allocate. A bank is idle when its pipeline is empty and no
     request, replay or fill for it is at the arbiter.
     """
 
     act_issue: bool = False
     act_exec: bool = False
     allocate: tuple = ()
+    allocate_bank: tuple = ()
     data_arrived: tuple = ()
     fill_waiting: bool = False
     dab_entries: int = 0
@@ -405,6 +423,13 @@ class Cycle:
 
 @dataclass
 class SleepController:
+    """Sleep controller of one slice.
+
+    Each miss takes MISS_LATENCY minus WAKE_DELAY as its age limit when it is
+    allocated, and a MODE write reloads every limit and clears every age.
+    """
+
+    revision: int = BASE_REVISION
     mode: int = 0
     quiet_cycles: int = 16
     miss_latency: int = 200
@@ -415,6 +440,8 @@ class SleepController:
     since_access: list = field(default_factory=lambda: [0] * BANKS)
     quiet: int = 0
     ages: dict = field(default_factory=dict)
+    limits: dict = field(default_factory=dict)
+    miss_banks: dict = field(default_factory=dict)
     activity_seen: bool = False
     standby_count: int = 0
 
@@ -425,6 +452,7 @@ class SleepController:
         self.since_access = [0] * BANKS
         for mshr in self.ages:
             self.ages[mshr] = 0
+            self.limits[mshr] = self.miss_latency - self.wake_delay
 
     def write_wake_delay(self, value):
         self.wake_delay = max(1, value & 0xFF)
@@ -459,10 +487,18 @@ class SleepController:
         # Counters
         self.quiet = 0 if self.activity_seen else self.quiet + 1
         self.activity_seen = cycle.act_issue or cycle.act_exec
-        for mshr in cycle.allocate:
+        if cycle.allocate_bank and len(cycle.allocate_bank) != len(cycle.allocate):
+            raise ValueError("allocate_bank must give one bank for each allocated miss")
+        if self.revision >= EARLY_WAKE_REVISION and len(cycle.allocate_bank) != len(cycle.allocate):
+            raise ValueError("the early-wake revision needs the bank of every allocated miss")
+        for index, mshr in enumerate(cycle.allocate):
             self.ages[mshr] = 0
+            self.limits[mshr] = self.miss_latency - self.wake_delay
+            self.miss_banks[mshr] = cycle.allocate_bank[index] if cycle.allocate_bank else None
         for mshr in cycle.data_arrived:
             self.ages.pop(mshr, None)
+            self.limits.pop(mshr, None)
+            self.miss_banks.pop(mshr, None)
         for mshr in self.ages:
             self.ages[mshr] += 1
         for bank in range(BANKS):
@@ -472,10 +508,9 @@ class SleepController:
         if self.mode == 0:
             self._wake_all()
         elif self.mode == 1:
-            oldest = max(self.ages.values(), default=None)
-            waiting = oldest is not None
+            waiting = bool(self.ages)
             wake = (not waiting
-                    or oldest >= self.miss_latency - self.wake_delay
+                    or any(self.ages[mshr] >= self.limits[mshr] for mshr in self.ages)
                     or cycle.fill_waiting
                     or cycle.dab_entries >= DAB_WAKE_LEVEL)
             if wake:
@@ -485,8 +520,13 @@ class SleepController:
                     if self.states[bank] == AWAKE and cycle.idle[bank]:
                         self.states[bank] = STANDBY
         else:
+            aged = [False] * BANKS
+            if self.revision >= EARLY_WAKE_REVISION:
+                for mshr, age in self.ages.items():
+                    if age >= self.limits[mshr]:
+                        aged[self.miss_banks[mshr]] = True
             for bank in range(BANKS):
-                if cycle.parked[bank] or cycle.fill_for_bank[bank]:
+                if cycle.parked[bank] or cycle.fill_for_bank[bank] or aged[bank]:
                     self._wake(bank)
                 elif (self.states[bank] == AWAKE and cycle.idle[bank]
                       and self.since_access[bank] >= self.awake_window):

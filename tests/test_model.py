@@ -57,17 +57,19 @@ def check_cache_case(case):
 
 
 def check_sleep_case(case):
-    controller = model.SleepController()
+    controller = model.SleepController(revision=case.get("revision", model.BASE_REVISION))
     for name, value in case["registers"].items():
         setattr(controller, name, value)
     period = case.get("activity_period")
     states = {}
     for step in range(case["steps"]):
         event = dict(case["events"].get(str(step), {}))
+        for name, value in event.pop("write", {}).items():
+            setattr(controller, name, value)
         for key in ("access", "parked", "fill_for_bank", "idle"):
             if key in event:
                 event[key] = tuple(bool(flag) for flag in event[key])
-        for key in ("allocate", "data_arrived"):
+        for key in ("allocate", "allocate_bank", "data_arrived"):
             if key in event:
                 event[key] = tuple(event[key])
         if period:
@@ -122,6 +124,11 @@ def test_cache(case):
 @pytest.mark.parametrize("case", CASES["sleep"], ids=lambda case: case["name"])
 def test_sleep(case):
     assert check_sleep_case(case) == []
+
+
+def test_id_register_follows_the_revision():
+    assert model.id_value(model.BASE_REVISION) == 0x4C320018
+    assert model.id_value(model.EARLY_WAKE_REVISION) == 0x4C320118
 
 
 # ===========================================================================
@@ -190,6 +197,19 @@ def test_sleep_check_fails_on_a_wrong_state():
     case = copy.deepcopy(CASES["sleep"][2])
     case["states"]["198"] = "0x55"
     assert check_sleep_case(case) != []
+
+
+def test_early_wake_case_fails_under_revision_0():
+    case = copy.deepcopy(next(case for case in CASES["sleep"] if case.get("revision") == 1))
+    assert check_sleep_case(case) == []
+    case["revision"] = 0
+    assert check_sleep_case(case) != []
+
+
+def test_early_wake_needs_the_bank_of_each_miss():
+    controller = model.SleepController(revision=model.EARLY_WAKE_REVISION, mode=2)
+    with pytest.raises(ValueError):
+        controller.step(model.Cycle(allocate=(3,)))
 
 
 def test_address_split_rejects_a_wide_address():
