@@ -10,8 +10,8 @@ MODEL_SRC    := model/murphi
 MODEL_OUT    := build/model
 
 # Model runs: name, source, constant edits
-MODEL_RUNS   := messages pipeline_mode0 pipeline_mode1 pipeline_mode2
-PLANTED_RUNS := messages_planted pipeline_planted
+MODEL_RUNS   := messages pipeline_mode0 pipeline_mode1 pipeline_mode2 pipeline_mode2_wake
+PLANTED_RUNS := messages_planted pipeline_planted pipeline_wake_planted
 
 messages_src         := l2c_messages.m
 messages_edit        :=
@@ -21,10 +21,15 @@ pipeline_mode1_src   := l2c_pipeline.m
 pipeline_mode1_edit  := -e 's/^  MODE         : 2;/  MODE         : 1;/'
 pipeline_mode2_src   := l2c_pipeline.m
 pipeline_mode2_edit  :=
+pipeline_mode2_wake_src  := l2c_pipeline.m
+pipeline_mode2_wake_edit := -e 's/^  REVISION     : 0;/  REVISION     : 1;/'
 messages_planted_src  := l2c_messages.m
 messages_planted_edit := -e 's/^  PLANTED_BUG  : 0;/  PLANTED_BUG  : 1;/'
 pipeline_planted_src  := l2c_pipeline.m
 pipeline_planted_edit := -e 's/^  PLANTED_BUG  : 0;/  PLANTED_BUG  : 1;/'
+pipeline_wake_planted_src  := l2c_pipeline.m
+pipeline_wake_planted_edit := -e 's/^  REVISION     : 0;/  REVISION     : 1;/' \
+                              -e 's/^  PLANTED_BUG  : 0;/  PLANTED_BUG  : 5;/'
 
 # Verifier build
 .SECONDEXPANSION:

@@ -21,13 +21,18 @@ const
   -- sleep mode of the run, 0 off, 1 idle-time, 2 standby
   MODE         : 2;
 
+  -- 0 base and ECO revisions, 1 early-wake revision, in which standby mode
+  -- also wakes a bank while an aged miss to it waits
+  REVISION     : 0;
+
   -- A request that comes back from edge 4 re-enters the DAB ahead of the
   -- younger entries of its line. Set false to reproduce the order
   -- counterexample of the tag replay.
   RETURN_AHEAD : true;
 
   -- 0 none, 1 set scoreboard off, 2 fills reserve no read bus,
-  -- 3 core write-back without credit hold, 4 standby ignores arbiter
+  -- 3 core write-back without credit hold, 4 standby ignores arbiter,
+  -- 5 early wake left out
   PLANTED_BUG  : 0;
 
 type
@@ -225,6 +230,12 @@ function miss_aged() : boolean;
 begin
   return exists m : mshr_t do (mshr[m].state = M_SEND | mshr[m].state = M_WAIT)
          & mshr[m].age = AGED endexists;
+end;
+
+function miss_aged_for(b : bank_t) : boolean;
+begin
+  return exists m : mshr_t do (mshr[m].state = M_SEND | mshr[m].state = M_WAIT)
+         & mshr[m].age = AGED & bank_of(mshr[m].line) = b endexists;
 end;
 
 function bank_empty(b : bank_t) : boolean;
@@ -582,7 +593,8 @@ begin
     if mode = 2 then
       -- a request parked in this cycle counts as parked
       wake[bb] := parked_for(bb) | fill_waiting(bb)
-                  | (in_valid & bank_of(in_req.line) = bb & PLANTED_BUG != 4);
+                  | (in_valid & bank_of(in_req.line) = bb & PLANTED_BUG != 4)
+                  | (REVISION = 1 & miss_aged_for(bb) & PLANTED_BUG != 5);
       sleep[bb] := bstate[bb] = AWAKE & window[bb] = WINDOW;
     elsif mode = 1 then
       wake[bb] := miss_aged() | fill_waiting(0) | fill_waiting(1)
@@ -822,6 +834,11 @@ invariant "at most one MSHR per line"
 invariant "no bank sleeps on a parked request or fill"
   forall b : bank_t do
     bstate[b] = STANDBY -> (!fill_waiting(b) & (mode = 1 | !parked_for(b)))
+  endforall;
+
+invariant "no bank sleeps on an aged miss in the early-wake revision"
+  forall b : bank_t do
+    (REVISION = 1 & mode = 2 & bstate[b] = STANDBY) -> !miss_aged_for(b)
   endforall;
 
 invariant "issue only to an awake bank"
