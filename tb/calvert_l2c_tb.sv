@@ -1567,6 +1567,10 @@ module calvert_l2c_tb;
     settle();
     reg_write(REG_AWAKE_WINDOW, 16);
     reg_write(REG_WAKE_DELAY, 2);
+
+    // No miss of this sequence may age, so that its fills still meet a
+    // sleeping bank in the early-wake revision
+    reg_write(REG_MISS_LATENCY, 5000);
     reg_write(REG_MODE, 2);
     cycles(100);
     expect_bank_states(32'h55, "standby mode, idle");
@@ -1782,6 +1786,255 @@ module calvert_l2c_tb;
     join
     reg_write(REG_MODE, 0);
     expect_bank_states(32'h0, "mode off after traffic");
+  endtask
+
+  // ==========================================================================
+  // Run: early_wake
+  // ==========================================================================
+
+  // Mode 2 wake on an aged miss, in the early-wake revision, and the old rule
+  // of revision 0, in which the fill wakes its bank and waits WAKE_DELAY
+  localparam int EARLY_WAKE_DELAY   = 6;
+  localparam int EARLY_MISS_LATENCY = 400;
+
+  int fill_reference = 0;
+
+  // Cycles from a fill's first data-in beat to beat 0 of its read's response
+  function automatic int fill_to_response(input line_addr_t addr);
+    if (!mesh.fill_arrival.exists(addr)) begin
+      fail($sformatf("early_wake: no fill seen for line %h", addr));
+      return -1;
+    end
+    for (int i = core.completions.size() - 1; i >= 0; i--) begin
+      if (core.completions[i].addr == addr) begin
+        return int'(core.completions[i].beat0_cycle - mesh.fill_arrival[addr]);
+      end
+    end
+    fail($sformatf("early_wake: no response for line %h", addr));
+    return -1;
+  endfunction
+
+  // BANK_STATE with one bank awake and the others in STANDBY
+  function automatic logic [31:0] one_awake(input int bank);
+    return 32'h55 & ~(32'h3 << (2 * bank));
+  endfunction
+
+  task automatic early_miss(input line_addr_t addr, input int latency, output longint request_cycle);
+    int sent;
+    int waited;
+    set_read_latency(latency, latency);
+    sent = mesh.read_requests;
+    core.read(addr);
+    waited = 0;
+    while (mesh.read_requests == sent && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mesh.read_requests == sent) begin
+      fail($sformatf("early_wake: no mesh read of line %h after 300 cycles", addr));
+    end
+    request_cycle = mesh.last_read_cycle;
+  endtask
+
+  // Fill to response against the rule of the revision. asleep_at_fill says
+  // whether the bank may still be in STANDBY when the fill arrives.
+  task automatic early_check_fill(input line_addr_t addr, input bit asleep_at_fill, input string what,
+                                  inout int worst);
+    int taken;
+    taken = fill_to_response(addr);
+    if (taken > worst) begin
+      worst = taken;
+    end
+    if (asleep_at_fill && taken != fill_reference + EARLY_WAKE_DELAY) begin
+      fail($sformatf("early_wake: %s, fill answered after %0d cycles, expected %0d (bank in STANDBY)", what,
+                     taken, fill_reference + EARLY_WAKE_DELAY));
+    end
+    if (!asleep_at_fill && taken != fill_reference) begin
+      fail($sformatf("early_wake: %s, fill answered after %0d cycles, expected %0d (bank AWAKE)", what, taken,
+                     fill_reference));
+    end
+  endtask
+
+  // Round k: k shorter misses to the other banks take the MSHRs below the
+  // target's and are answered, then the target's age must wake its bank
+  // alone, MISS_LATENCY - WAKE_DELAY cycles after its mesh read.
+  task automatic early_wake_round(input int k, inout int worst, ref bit covered [32]);
+    int bank;
+    int sent;
+    int waited;
+    longint request_cycle;
+    line_addr_t target;
+
+    bank   = k % 4;
+    target = make_addr(bank, 10 + k / 4, 32'hF200 + k);
+    cycles(40);
+    expect_bank_states(32'h55, $sformatf("early_wake round %0d: idle banks", k));
+    set_read_latency(100, 100);
+    sent = mesh.read_requests;
+    for (int i = 0; i < k; i++) begin
+      core.read(make_addr((bank + 1 + i % 3) % 4, 20 + i / 3, 32'hF300 + k));
+    end
+    waited = 0;
+    while (mesh.read_requests != sent + k && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    early_miss(target, EARLY_MISS_LATENCY + 100, request_cycle);
+    covered[mesh.last_read_id] = 1'b1;
+
+    // Before the age: every bank asleep
+    waited = 0;
+    while (core.outstanding > 1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(30);
+    expect_bank_states(32'h55, $sformatf("early_wake round %0d: one young miss waiting", k));
+    if (regs.last_end_cycle >= request_cycle + EARLY_MISS_LATENCY - EARLY_WAKE_DELAY) begin
+      fail($sformatf("early_wake round %0d: the short misses ended too late for the check", k));
+    end
+
+    // After the age: the target's bank alone awake in revision 1
+    wait_until(request_cycle + EARLY_MISS_LATENCY + 10);
+    expect_bank_states(REVISION >= 1 ? one_awake(bank) : 32'h55,
+                       $sformatf("early_wake round %0d: miss in MSHR %0d aged, bank %0d", k, mesh.last_read_id,
+                                 bank));
+    if (regs.last_end_cycle >= request_cycle + EARLY_MISS_LATENCY + 100) begin
+      fail($sformatf("early_wake round %0d: BANK_STATE read after the fill", k));
+    end
+    core.drain();
+    early_check_fill(target, REVISION == 0, $sformatf("round %0d", k), worst);
+  endtask
+
+  // Fill latency swept across the age at which the bank wakes
+  task automatic early_wake_sweep();
+    int taken [$];
+    string listing;
+    longint request_cycle;
+    line_addr_t addr;
+
+    reg_write(REG_MISS_LATENCY, 100);
+    for (int latency = 100 - EARLY_WAKE_DELAY - 8; latency <= 102; latency++) begin
+      cycles(40);
+      addr = make_addr(1, 40 + latency % 16, 32'hF400 + latency);
+      early_miss(addr, latency, request_cycle);
+      core.drain();
+      taken.push_back(fill_to_response(addr));
+    end
+    foreach (taken[i]) begin
+      listing = {listing, $sformatf(" %0d", taken[i])};
+    end
+    $display("early_wake: fill to response for fill latencies %0d to 102:%s", 100 - EARLY_WAKE_DELAY - 8, listing);
+
+    // A fill that meets its bank WAKING waits out the rest of the delay
+    foreach (taken[i]) begin
+      if (i != 0 && (taken[i] > taken[i - 1] || taken[i] < taken[i - 1] - 1)) begin
+        fail($sformatf("early_wake: fill to response over the sweep:%s", listing));
+      end
+      if (taken[i] < fill_reference || taken[i] > fill_reference + EARLY_WAKE_DELAY) begin
+        fail($sformatf("early_wake: fill answered after %0d cycles, outside %0d to %0d", taken[i], fill_reference,
+                       fill_reference + EARLY_WAKE_DELAY));
+      end
+    end
+    if (taken[0] != fill_reference + EARLY_WAKE_DELAY) begin
+      fail($sformatf("early_wake: a fill %0d cycles before the age took %0d cycles, expected %0d", 8, taken[0],
+                     fill_reference + EARLY_WAKE_DELAY));
+    end
+    if (taken[taken.size() - 3] != (REVISION >= 1 ? fill_reference : fill_reference + EARLY_WAKE_DELAY)) begin
+      fail($sformatf("early_wake: a fill at MISS_LATENCY took %0d cycles in revision %0d",
+                     taken[taken.size() - 3], REVISION));
+    end
+  endtask
+
+  // Rules that stay: the age limit is taken at allocation, and a MODE write
+  // reloads it
+  task automatic early_wake_rules(inout int worst);
+    longint first_cycle;
+    longint request_cycle;
+    line_addr_t addr;
+
+    // Two aged misses wake their two banks
+    reg_write(REG_MISS_LATENCY, 100);
+    cycles(40);
+    early_miss(make_addr(0, 51, 32'hF500), 200, first_cycle);
+    early_miss(make_addr(3, 51, 32'hF500), 200, request_cycle);
+    wait_until(request_cycle + 110);
+    expect_bank_states(REVISION >= 1 ? 32'h14 : 32'h55, "early_wake: aged misses to banks 0 and 3");
+    if (regs.last_end_cycle >= first_cycle + 200) begin
+      fail("early_wake: BANK_STATE read after the fills of banks 0 and 3");
+    end
+    core.drain();
+
+    // MISS_LATENCY raised after the miss
+    cycles(40);
+    addr = make_addr(2, 50, 32'hF500);
+    early_miss(addr, 160, request_cycle);
+    reg_write(REG_MISS_LATENCY, 5000);
+    core.drain();
+    early_check_fill(addr, REVISION == 0, "MISS_LATENCY raised to 5000 after the miss", worst);
+
+    // MISS_LATENCY lowered after the miss
+    cycles(40);
+    addr = make_addr(3, 50, 32'hF500);
+    early_miss(addr, 160, request_cycle);
+    reg_write(REG_MISS_LATENCY, 100);
+    core.drain();
+    early_check_fill(addr, 1'b1, "MISS_LATENCY lowered to 100 after the miss", worst);
+
+    // MODE write 150 cycles after the miss. Without the reload the bank
+    // would be awake from 194 cycles on.
+    reg_write(REG_MISS_LATENCY, 200);
+    cycles(40);
+    addr = make_addr(0, 50, 32'hF500);
+    early_miss(addr, 280, request_cycle);
+    wait_until(request_cycle + 150);
+    reg_write(REG_MODE, 2);
+    if (regs.last_end_cycle > request_cycle + 280 - EARLY_WAKE_DELAY - 16 - 5) begin
+      fail("early_wake: MODE write ended too late for the check");
+    end
+    core.drain();
+    early_check_fill(addr, 1'b1, "MODE write 150 cycles after the miss", worst);
+  endtask
+
+  task automatic test_early_wake();
+    bit covered [32];
+    int worst;
+    longint request_cycle;
+    line_addr_t addr;
+
+    act_mode = ACT_RANDOM;
+    reg_write(REG_WAKE_DELAY, EARLY_WAKE_DELAY);
+    reg_write(REG_AWAKE_WINDOW, 16);
+    reg_write(REG_MISS_LATENCY, EARLY_MISS_LATENCY);
+
+    // Reference: a fill to an awake bank, in mode 0
+    addr = make_addr(1, 2, 32'hF100);
+    early_miss(addr, 150, request_cycle);
+    core.drain();
+    fill_reference = fill_to_response(addr);
+    $display("early_wake: fill to response with the bank awake, %0d cycles", fill_reference);
+
+    reg_write(REG_MODE, 2);
+    worst = 0;
+    foreach (covered[i]) begin
+      covered[i] = 1'b0;
+    end
+    for (int k = 0; k < mshr_entries; k++) begin
+      early_wake_round(k, worst, covered);
+    end
+    for (int i = 0; i < mshr_entries; i++) begin
+      if (!covered[i]) begin
+        fail($sformatf("early_wake: no aged miss held MSHR %0d", i));
+      end
+    end
+    $display("FIGURE standby_fill_response_cycles %0d", worst);
+
+    early_wake_sweep();
+    early_wake_rules(worst);
+    reg_write(REG_MODE, 0);
+    reg_write(REG_MISS_LATENCY, 200);
+    reg_write(REG_WAKE_DELAY, 2);
+    set_read_latency(20, 60);
   endtask
 
   // ==========================================================================
@@ -3520,6 +3773,10 @@ module calvert_l2c_tb;
         sequences.push_back("sleep_idle");
         sequences.push_back("mshr_alone");
       end
+      "sleep_standby": begin
+        sequences.push_back("sleep_standby");
+        sequences.push_back("early_wake");
+      end
       "errors": begin
         sequences.push_back("errors");
         sequences.push_back("tag_replay");
@@ -3534,7 +3791,7 @@ module calvert_l2c_tb;
         sequences.push_back("reset_mesh");
         sequences.push_back("plru_clear");
       end
-      "workload", "latency", "sleep_standby", "registers", "reset_reg", "random", "power_up", "line_race",
+      "workload", "latency", "early_wake", "registers", "reset_reg", "random", "power_up", "line_race",
       "tag_replay", "reset_mesh", "mesh_fail", "tag_double", "successor_wait", "buffer_edge",
       "mshr_alone", "replayed_fill", "plru_clear", "data_double": begin
         sequences.push_back(name);
@@ -3636,6 +3893,16 @@ module calvert_l2c_tb;
       @(sequence_count);
       if (sequence_now == "sleep_standby") begin
         test_sleep_standby();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "early_wake") begin
+        test_early_wake();
         sequence_busy = 1'b0;
       end
     end

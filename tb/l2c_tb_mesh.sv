@@ -109,6 +109,11 @@ module l2c_tb_mesh
   int              dout_err_beats = 0;
   line_addr_t      writeback_log [$];
   line_addr_t      read_log [$];
+  int              last_read_id = -1;
+  longint          last_read_cycle = 0;
+
+  // Cycle in which the slice samples the first data-in beat of a line's fill
+  longint          fill_arrival [line_addr_t];
 
   // ------------------------------------------------------------------------
   // Requests from before a reset
@@ -223,6 +228,8 @@ module l2c_tb_mesh
     if (mesh_req_op == 1'b0) begin
       read_requests++;
       read_log.push_back(mesh_req_addr);
+      last_read_id    = id;
+      last_read_cycle = cycle;
       if (read_table[id].busy) begin
         fail($sformatf("mesh: read with MSHR id %0d still outstanding", id));
       end
@@ -551,6 +558,9 @@ module l2c_tb_mesh
           if (trace) begin
             $display("%0d mesh data-in id %0d beat %0d line %h data %h", cycle + 1, id, beat, read_table[id].addr,
                      beat == 1 ? read_table[id].data[287:256] : read_table[id].data[31:0]);
+          end
+          if (read_table[id].sent == 2'b00) begin
+            fill_arrival[read_table[id].addr] = cycle + 1;
           end
           mesh_din_valid = 1'b1;
           mesh_din_id    = 5'(id);

@@ -32,7 +32,14 @@ package l2c_tb_pkg;
   localparam logic [5:0] REG_STANDBY_COUNT = 6'h0C;
   localparam logic [5:0] REG_ID            = 6'h0F;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C32_0018;
+  // Revision under test, from the macro that selects the RTL's revision
+`ifdef L2C_REVISION
+  localparam int REVISION = `L2C_REVISION;
+`else
+  localparam int REVISION = 0;
+`endif
+
+  localparam logic [31:0] ID_VALUE = {16'h4C32, 8'(REVISION), 8'h18};
 
   // Bank state in BANK_STATE
   localparam int STATE_STANDBY = 1;

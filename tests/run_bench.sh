@@ -6,9 +6,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# BENCH_BUILD and BENCH_JOBS let a second user build elsewhere and on fewer cores
+# BENCH_BUILD and BENCH_JOBS let a second user build elsewhere and on fewer cores.
+# BENCH_REVISION builds the RTL and the testbench for that revision.
 build=${BENCH_BUILD:-build/tb}
 jobs=${BENCH_JOBS:-4}
+revision=${BENCH_REVISION:-0}
 mkdir -p "$build"
 
 # Run list: the twelve of the sign-off configuration, then the sequences
@@ -63,6 +65,9 @@ flags=(--binary --timing -j "$jobs" --output-split-cfuncs 1000
        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
        --timescale 1ns/1ps --x-initial unique --x-assign unique
        --top-module calvert_l2c_tb -Mdir "$build/obj" -o calvert_l2c_tb)
+if [ "$revision" != 0 ]; then
+  flags+=("-DL2C_REVISION=$revision")
+fi
 if ! verilator "${flags[@]}" "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "FAIL build (see $build/build.log)"
