@@ -1857,7 +1857,7 @@ module calvert_l2c_tb;
 
   // Round k: k shorter misses to the other banks take the MSHRs below the
   // target's and are answered, then the target's age must wake its bank
-  // alone, MISS_LATENCY - WAKE_DELAY cycles after its mesh read.
+  // alone before its fill returns.
   task automatic early_wake_round(input int k, inout int worst, ref bit covered [32]);
     int bank;
     int sent;
