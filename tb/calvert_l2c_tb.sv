@@ -1965,11 +1965,38 @@ module calvert_l2c_tb;
     end
     core.drain();
 
+    // Two aged misses to one bank. The second must hold the bank awake
+    // after the first fill.
+    cycles(40);
+    early_miss(make_addr(2, 52, 32'hF500), 200, first_cycle);
+    early_miss(make_addr(2, 53, 32'hF500), 260, request_cycle);
+    core.drain();
+    early_check_fill(make_addr(2, 52, 32'hF500), REVISION == 0, "first of two aged misses to bank 2", worst);
+    early_check_fill(make_addr(2, 53, 32'hF500), REVISION == 0, "second of two aged misses to bank 2", worst);
+
+    // WAKE_DELAY lowered after the miss. The miss keeps its limit of
+    // 200 - 40 cycles, and its bank wakes with the new delay.
+    reg_write(REG_MISS_LATENCY, 200);
+    reg_write(REG_WAKE_DELAY, 40);
+    cycles(60);
+    addr = make_addr(1, 50, 32'hF500);
+    early_miss(addr, 180, request_cycle);
+    reg_write(REG_WAKE_DELAY, EARLY_WAKE_DELAY);
+    if (regs.last_end_cycle >= request_cycle + 150) begin
+      fail("early_wake: WAKE_DELAY write ended too late for the check");
+    end
+    core.drain();
+    early_check_fill(addr, REVISION == 0, "WAKE_DELAY lowered to 6 after the miss", worst);
+
     // MISS_LATENCY raised after the miss
+    reg_write(REG_MISS_LATENCY, 100);
     cycles(40);
     addr = make_addr(2, 50, 32'hF500);
     early_miss(addr, 160, request_cycle);
     reg_write(REG_MISS_LATENCY, 5000);
+    if (regs.last_end_cycle >= request_cycle + 90) begin
+      fail("early_wake: MISS_LATENCY write ended too late for the check");
+    end
     core.drain();
     early_check_fill(addr, REVISION == 0, "MISS_LATENCY raised to 5000 after the miss", worst);
 
