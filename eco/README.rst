@@ -246,7 +246,10 @@ Level      Round                   Moves
 bank       ``01_spares``           Spare groups (Section 5), nothing else
 top        ``01_function``         The functional patch, new cells in free
                                    sites
-top        ``02_spares``           Spare groups (Section 5)
+top        ``02_setup``            Sizes, buffers and clones of the
+                                   patch's cells, threshold swaps of start
+                                   cells on the paths left
+top        ``03_spares``           Spare groups (Section 5)
 =========  ======================  ========================================
 
 The bank's function does not change, so its only round adds the spares, and

@@ -113,4 +113,39 @@ if {[llength $unplaced]} {
   error "eco: [llength $unplaced] cells of the patch have no placed neighbour"
 }
 
+# Each new cell then moves to the centre of all the cells that it connects
+# to, new ones included, which shortens the chains of new cells that a
+# single pass strings out between their ends
+set patch {}
+foreach inst [$block getInsts] {
+  if {[string match eco_fn_* [$inst getName]]} {
+    lappend patch $inst
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $patch {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && ![[$peer getMaster] isBlock]} {
+          set location [$peer getLocation]
+          incr sum_x [lindex $location 0]
+          incr sum_y [lindex $location 1]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
+
 source $::env(ECO_SCRIPTS)/round_end.tcl

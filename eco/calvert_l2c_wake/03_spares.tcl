@@ -1,5 +1,5 @@
 # ===========================================================================
-# 02_spares.tcl  Top wake round 2: spare cell groups
+# 03_spares.tcl  Top wake round 3: spare cell groups
 # ===========================================================================
 
 source $::env(ECO_SCRIPTS)/round_start.tcl
