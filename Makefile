@@ -200,7 +200,7 @@ WAKE_FLAT_DIR   := $(BUILD)/calvert_l2c_wake/timing_flat_943
 SIGNOFF_STEPS   := signoff-l2c_bank signoff-calvert_l2c scan-check fourstate vt-check \
                    floorplan-check-top flat-timing-base \
                    signoff-l2c_bank_eco signoff-calvert_l2c_eco eco-vt-check eco-equivalence flat-timing-eco \
-                   signoff-l2c_bank_wake signoff-calvert_l2c_wake wake-scan-check wake-fourstate wake-vt-check \
+                   signoff-l2c_bank_wake wake-except-check signoff-calvert_l2c_wake wake-scan-check wake-fourstate wake-vt-check \
                    wake-floorplan-check wake-spares-check wake-equivalence flat-timing-wake
 
 signoff: layout eco wake

@@ -265,19 +265,22 @@ own.
 6 Views
 =======
 
-``make handoff`` builds the views of both revisions from the repository's
-own checkout. It first builds both levels of the base revision and of the
-ECO revision, then writes one folder for each revision under
-``build/handoff`` and one list of SHA-256 sums, ``MANIFEST.sha256``, over
-the files of both. The folders are as follows.
+``make handoff`` builds the views of the three revisions from the
+repository's own checkout. It first builds both levels of every revision,
+then writes one folder for each revision under ``build/handoff`` and one
+list of SHA-256 sums, ``MANIFEST.sha256``, over the files of all three. The
+folders are as follows.
 
-================  ========  ========  =======================================
-Folder            Revision  ``clk``   Layouts
-================  ========  ========  =======================================
-``base_1p02ghz``  Base      0.980 ns  bank-route-4 and top-route-7
-``eco_1p06ghz``   ECO       0.943 ns  ECO rounds on bank-route-4 and on
-                                      top-route-7 with the revised bank
-================  ========  ========  =======================================
+================  ==========  ========  =====================================
+Folder            Revision    ``clk``   Layouts
+================  ==========  ========  =====================================
+``base_1p02ghz``  Base        0.980 ns  bank-route-4 and top-route-7
+``eco_1p06ghz``   ECO         0.943 ns  ECO rounds on bank-route-4 and on
+                                        top-route-7 with the revised bank
+``wake_1p06ghz``  Early-wake  0.943 ns  rounds on the ECO revision's layouts:
+                                        spares in the bank, the functional
+                                        patch and spares at the top
+================  ==========  ========  =====================================
 
 Each folder holds the files below. In the names of the Liberty and SPEF
 files ``<corner>`` stands for ``SS``, ``TT`` and ``FF``, one file each.
@@ -305,11 +308,13 @@ File                                 Contents
 ``l2c_bank_<corner>.lib``            timing view of the bank at each corner
 ``l2c_bank_final.v``                 netlist of the bank
 ``l2c_bank_<corner>.spef``           parasitics of the bank at each corner
+``id.txt``                           value of the ID register and the
+                                     REVISION field that the revision reads
 ===================================  =========================================
 
 The files of one folder belong together and must not be mixed with those of
-the other. In the ECO revision the top's rounds read the revised bank's
-views, so its top views hold only with the ECO bank's. The bank's own views
+another. In the ECO and early-wake revisions the top's rounds read the
+revision's own bank views, so its top views hold only with that bank's. The bank's own views
 serve timing of the slice with the banks flat, from the bank's netlist and
 parasitics.
 
@@ -457,3 +462,49 @@ The slice relies on the following from the mesh stop:
 
 The core's L2 interface is reset with ``rst_n``, takes every response beat
 (there is no ready), and never has two reads with one id outstanding.
+
+9 Early-wake revision and spare cells
+=====================================
+
+The early-wake revision runs at 1.06 GHz and differs from the ECO revision
+in one wake condition of standby mode (interface datasheet, Sections 1.3 and
+4). Software tells it apart by the ID register, which reads 0x4C320118 with
+REVISION 1 in bits [15:8], against 0x4C320018 in the base and ECO revisions.
+Its ports, pin places, outline, power grid and port budgets are those of the
+ECO revision.
+
+The early-wake revision carries groups of spare cells at both levels for
+fixes made in the metal layers alone. Each group holds one INVx2, BUFx4,
+NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AOI22x1 and OAI22x1, two DFFHQNx1
+and a TIELOx1, all RVT. Its cells are named ``spare_<row>_<column>_<kind>``
+after their square of the grid, 35 um in the bank and 50 um at the top,
+counted from the core's south-west corner. Every square that holds logic has
+a group, and every logic cell lies within one pitch of a group's centre.
+Every input of a group is tied to its tie cell's net
+``spare_<row>_<column>_tie_low``, and every output is open.
+
+A metal-only fix is an ECO round that adds, removes and resizes no cell. Its
+script clears dont_touch on the spares that it takes and on their tie net,
+moves their inputs from the tie net to the nets of the fix, connects their
+outputs, removes the wires of every net that it reconnects, and renames each
+cell that it takes to ``used_<row>_<column>_<kind>``. ``eco/round_end.tcl``
+then leaves every cell in place and routes those nets again, so only the
+masks from V1 upward change. A spare flip-flop taken into use gets its clock
+from the nearest leaf net of the built clock tree, which is not built again,
+so that leaf is timed again at sign-off. A fix is accepted when no cell, fill
+cell or decap cell has moved, ``flow/scripts/check_spares.py`` passes, and
+the level signs off.
+
+9.1 Bank spares
+---------------
+
+The table below lists every spare of the bank with its group and place.
+
+.. include:: spares_l2c_bank.rst
+
+9.2 Top spares
+--------------
+
+The table below lists every spare of the top with its group and place.
+
+.. include:: spares_calvert_l2c.rst

@@ -256,6 +256,10 @@ wake-spares-check: wake
 	    $(foreach lef,$(SPARE_CELL_LEFS) $(foreach macro,fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_WAKE)/bank/l2c_bank.lef,--lef $(lef)) \
 	    --pitch 50 --max-distance 50 --table $(TOP_WAKE)/spares.rst
 
+# The top's [frozen] exceptions name exactly the cells that the patch removed
+wake-except-check: wake-patch
+	python3 $(ROOT)/flow/scripts/check_except.py $(ROOT)/signoff/calvert_l2c_wake.toml $(TOP_WAKE)/patch/report.txt
+
 # Each bank round against the 1.06 GHz revision's final netlist, and each
 # top round against the synthesized early-wake RTL
 wake-equivalence: wake
@@ -305,7 +309,7 @@ eco-vt-check: eco
 eco-signoff: signoff-l2c_bank_eco signoff-calvert_l2c_eco
 	$(MAKE) --no-print-directory eco-vt-check
 
-.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch wake-spares-check wake-equivalence
+.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch wake-spares-check wake-equivalence wake-except-check
 .PHONY: eco eco-bank eco-top eco-top-bank-views eco-timing eco-vt-check eco-equivalence eco-equivalence-bank eco-equivalence-top \
         eco-signoff eco-base-l2c_bank eco-base-calvert_l2c \
         $(foreach level,$(ECO_LEVELS),eco-$(level)-start eco-$(level)-rounds \

@@ -22,11 +22,13 @@ def   = "$wake_build/views/l2c_bank_final.def"
 gds   = "$wake_build/results/asap7/l2c_bank/base/6_final.gds"
 
 # Frozen: the spare round starts from the 1.06 GHz revision's routed bank and
-# only adds cells in free sites
+# only adds cells in free sites. The spare flip-flops count as added
+# registers for the logic check, so the spares are excepted.
 [frozen]
 start  = "$eco_build/views/l2c_bank_final.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline", "placement"]
-reason = "the early-wake revision adds spare cells to the 1.06 GHz revision's routed bank, whose logic, pins, outline and placement stay frozen"
+except = ["spare_*"]
+reason = "the early-wake revision adds spare cells, inputs tied low and outputs open, to the 1.06 GHz revision's routed bank, whose logic, pins, outline and placement stay frozen"
 
 # Power: no sources are listed, so each supply is fed over the bank's own
 # pins on M6, which the top's M7 straps join.
