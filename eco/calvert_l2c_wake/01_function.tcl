@@ -114,8 +114,10 @@ if {[llength $unplaced]} {
 }
 
 # Each new cell then moves to the centre of all the cells that it connects
-# to, new ones included, which shortens the chains of new cells that a
-# single pass strings out between their ends
+# to, new ones counted four times, which keeps the copied chains together
+# instead of stringing them out between their ends. Without the weight the
+# bank decode of the MSHR addresses pulled the chains from the ages 90 um
+# east and back to the sleep states.
 set patch {}
 foreach inst [$block getInsts] {
   if {[string match eco_fn_* [$inst getName]]} {
@@ -135,10 +137,11 @@ for {set pass 0} {$pass < 40} {incr pass} {
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer ne $inst && ![[$peer getMaster] isBlock]} {
+          set weight [expr {[string match eco_fn_* [$peer getName]] ? 4 : 1}]
           set location [$peer getLocation]
-          incr sum_x [lindex $location 0]
-          incr sum_y [lindex $location 1]
-          incr count
+          incr sum_x [expr {$weight * [lindex $location 0]}]
+          incr sum_y [expr {$weight * [lindex $location 1]}]
+          incr count $weight
         }
       }
     }
