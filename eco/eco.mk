@@ -69,9 +69,9 @@ ECO_BUILD_calvert_l2c_wake   := $(TOP_WAKE)
 ECO_LAYERS_calvert_l2c_wake  := $(ECO_LAYERS_calvert_l2c)
 ECO_MACRO_LIBS_calvert_l2c_wake = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46,$(ECO_LIB_DIR)/$(macro).lib) \
                                   $(TOP_WAKE)/bank/l2c_bank_$(1).lib
-ECO_ENV_calvert_l2c_wake     := ECO_PATCH=$(TOP_WAKE)/patch/patch.tcl
+ECO_ENV_calvert_l2c_wake     := ECO_PATCH=$(TOP_WAKE)/patch/patch.tcl ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl
 ECO_NEEDS_calvert_l2c_wake   := eco-top wake-top-bank-views wake-patch
-ECO_ROUND_INPUTS_calvert_l2c_wake := $(ROOT)/eco/spares.tcl $(TOP_WAKE)/patch/patch.tcl
+ECO_ROUND_INPUTS_calvert_l2c_wake := $(ROOT)/eco/spares.tcl $(TOP_WAKE)/patch/patch.tcl $(ROOT)/tools/eco_repair.tcl
 
 ECO_DESIGN_l2c_bank          := l2c_bank
 ECO_DESIGN_calvert_l2c       := calvert_l2c
@@ -277,6 +277,40 @@ wake-equivalence: wake
 # ---------------------------------------------------------------------------
 # Timing of every round, proofs and sign-off of the revision
 # ---------------------------------------------------------------------------
+# Both modes of every early-wake database, setup at SS and hold at FF, four
+# sessions side by side, into timing/modes of the level
+WAKE_MODE_JOBS  := 4
+
+wake-mode-timing: wake
+	@for level in l2c_bank_wake calvert_l2c_wake; do \
+	    case $$level in l2c_bank_wake) build=$(BANK_WAKE); design=l2c_bank; \
+	                    slow="$(call eco_libs,l2c_bank_wake,SS)"; fast="$(call eco_libs,l2c_bank_wake,FF)";; \
+	                    calvert_l2c_wake) build=$(TOP_WAKE); design=calvert_l2c; \
+	                    slow="$(call eco_libs,calvert_l2c_wake,SS)"; fast="$(call eco_libs,calvert_l2c_wake,FF)";; esac; \
+	    mkdir -p $$build/timing/modes; \
+	    for stage in start $(call eco_rounds,l2c_bank_wake) $(call eco_rounds,calvert_l2c_wake); do \
+	        [ -f $$build/rounds/$$stage.odb ] || continue; \
+	        for mode in func shift; do for corner in SS FF; do \
+	            case $$corner in SS) libs="$$slow";; FF) libs="$$fast";; esac; \
+	            out=$$build/timing/modes/$${stage}_$${mode}_$$corner; \
+	            env CLK_PERIOD_PS=$(ECO_PERIOD_PS) REPORT_LIBS="$$libs" REPORT_ODB=$$build/rounds/$$stage.odb \
+	                REPORT_SDC=$(ROOT)/constraints/$${design}_$$mode.sdc REPORT_RULES=$(ECO_RULES) REPORT_OUT=$$out \
+	                $(LAYOUT_EXE) -exit $(ROOT)/flow/scripts/report_routed.tcl > $$out.log 2>&1 & \
+	            while [ $$(jobs -r | wc -l) -ge $(WAKE_MODE_JOBS) ]; do sleep 1; done; \
+	        done; done; \
+	    done; wait; \
+	    for stage in start $(call eco_rounds,l2c_bank_wake) $(call eco_rounds,calvert_l2c_wake); do \
+	        [ -f $$build/rounds/$$stage.odb ] || continue; \
+	        for mode in func shift; do \
+	            ss=$$build/timing/modes/$${stage}_$${mode}_SS.summary; ff=$$build/timing/modes/$${stage}_$${mode}_FF.summary; \
+	            [ -f $$ss ] && [ -f $$ff ] || { echo "wake-mode-timing: $$level $$stage $$mode has no summary"; exit 1; }; \
+	            printf '%-18s %-14s %-6s setup SS %s  hold FF %s\n' $$level $$stage $$mode \
+	                "$$(grep -E '^(worst slack max|tns max)' $$ss | awk '{print $$NF}' | tr '\n' ' ')" \
+	                "$$(grep -E '^(worst slack min|tns min)' $$ff | awk '{print $$NF}' | tr '\n' ' ')"; \
+	        done; \
+	    done; \
+	done
+
 eco-timing:
 	@$(foreach level,$(ECO_LEVELS),$(foreach stage,start $(call eco_rounds,$(level)),$(foreach corner,SS FF,\
 	    if [ -f $(ECO_BUILD_$(level))/timing/$(stage)_$(corner).summary ]; then \
@@ -309,7 +343,7 @@ eco-vt-check: eco
 eco-signoff: signoff-l2c_bank_eco signoff-calvert_l2c_eco
 	$(MAKE) --no-print-directory eco-vt-check
 
-.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch wake-spares-check wake-equivalence wake-except-check
+.PHONY: wake wake-bank wake-top wake-top-bank-views wake-synth wake-patch wake-spares-check wake-equivalence wake-except-check wake-mode-timing
 .PHONY: eco eco-bank eco-top eco-top-bank-views eco-timing eco-vt-check eco-equivalence eco-equivalence-bank eco-equivalence-top \
         eco-signoff eco-base-l2c_bank eco-base-calvert_l2c \
         $(foreach level,$(ECO_LEVELS),eco-$(level)-start eco-$(level)-rounds \

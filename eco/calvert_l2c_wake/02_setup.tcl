@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $start_cells]
+source $::env(ECO_REPAIR_TCL)
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_touch [get_cells $start_cells]
