@@ -69,7 +69,7 @@ ECO_BUILD_calvert_l2c_wake   := $(TOP_WAKE)
 ECO_LAYERS_calvert_l2c_wake  := $(ECO_LAYERS_calvert_l2c)
 ECO_MACRO_LIBS_calvert_l2c_wake = $(foreach macro,fakeregfile_64x64 fakeregfile_32x46,$(ECO_LIB_DIR)/$(macro).lib) \
                                   $(TOP_WAKE)/bank/l2c_bank_$(1).lib
-ECO_ENV_calvert_l2c_wake     := ECO_PATCH=$(TOP_WAKE)/patch/patch.tcl ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl
+ECO_ENV_calvert_l2c_wake     := ECO_PATCH=$(TOP_WAKE)/patch/patch.tcl
 ECO_NEEDS_calvert_l2c_wake   := eco-top wake-top-bank-views wake-patch
 ECO_ROUND_INPUTS_calvert_l2c_wake := $(ROOT)/eco/spares.tcl $(TOP_WAKE)/patch/patch.tcl $(ROOT)/tools/eco_repair.tcl
 
@@ -135,7 +135,7 @@ eco-$(1)-$(2): eco-$(1)-$(3)
 	                 ECO_SLOW_LIBS="$(call eco_libs,$(1),SS)" ECO_FAST_LIBS="$(call eco_libs,$(1),FF)" \
 	                 ECO_LEFS="$(ECO_LEFS)" ECO_RULES=$(ECO_RULES) ECO_LAYERS=$(ECO_LAYERS_$(1)) \
 	                 ECO_DONT_USE="$(ECO_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	                 ECO_REPORTS=$(ECO_BUILD_$(1))/reports/$(2) ECO_SCRIPTS=$(ROOT)/eco \
+	                 ECO_REPORTS=$(ECO_BUILD_$(1))/reports/$(2) ECO_SCRIPTS=$(ROOT)/eco ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl \
 	                 ECO_OUT=$(ECO_BUILD_$(1))/rounds/$(2).odb ECO_DEF_OUT=$(ECO_BUILD_$(1))/rounds/$(2).def \
 	                 ECO_VERILOG_OUT=$(ECO_BUILD_$(1))/rounds/$(2).v ECO_SDC_OUT=$(ECO_BUILD_$(1))/rounds/$(2).sdc \
 	                 $(LAYOUT_EXE) -threads $(THREADS) -exit $(ROOT)/eco/$(1)/$(2).tcl \
