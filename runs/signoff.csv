@@ -57,3 +57,18 @@ l2c_bank_eco,setup_slack_ns,0.048016
 l2c_bank_eco,synth_cells,8767
 l2c_bank_eco,timed_endpoints,9890
 l2c_bank_eco,wire_length_um,270354
+l2c_bank_wake,bench_hit_cycles_per_line,2
+l2c_bank_wake,bench_hit_latency_cycles,9
+l2c_bank_wake,bench_standby_fill_response_cycles,15
+l2c_bank_wake,cell_area_um2,1685.68
+l2c_bank_wake,core_area_um2,32088
+l2c_bank_wake,die_area_um2,32879.6
+l2c_bank_wake,excepted_endpoints,0
+l2c_bank_wake,exceptions,2
+l2c_bank_wake,hold_slack_ns,0.019241
+l2c_bank_wake,period_ns,0.943
+l2c_bank_wake,power_mw,33.6987
+l2c_bank_wake,setup_slack_ns,0.047999
+l2c_bank_wake,synth_cells,8767
+l2c_bank_wake,timed_endpoints,9890
+l2c_bank_wake,wire_length_um,270466
