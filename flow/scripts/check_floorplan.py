@@ -166,7 +166,9 @@ class Checker:
     def check_utilization(self):
         low, high = self.targets["utilization"]
         high += self.targets["utilization_grow"] if self.stage == "place" else 0
-        used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in self.block.getInsts())
+        # Fill and decap cells (spacers) of a final DEF are left out
+        used = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in self.block.getInsts()
+                   if i.getMaster().getType() != "CORE_SPACER")
         used /= self.dbu ** 2
         value = 100 * used / ((self.core[2] - self.core[0]) * (self.core[3] - self.core[1]))
         self.report("utilization", [f"{value:.1f}% outside {low:.0f} to {high:.0f}%"] if not low <= value <= high

@@ -36,8 +36,9 @@ if [ ! -f "$out/scan_shift_tb.sv" ]; then
 fi
 
 # Build
+# Spare cells of the early-wake revision leave their outputs unconnected
 timeout "$build_timeout" verilator --binary --timing \
-    -Wno-SPECIFYIGN --timescale 1ns/1ps \
+    -Wno-SPECIFYIGN -Wno-PINMISSING --timescale 1ns/1ps \
     --x-initial unique --x-assign unique \
     --build-jobs 4 -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module scan_shift_tb --Mdir "$out/obj" -o scan_shift \
