@@ -74,7 +74,7 @@ def read_liberty(paths):
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", top_level(pin_body))
                 if not direction:
                     continue
-                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", top_level(pin_body))
+                function = re.search(r"(?:^|[\s;])function\s*:\s*\"([^\"]*)\"", top_level(pin_body))
                 if direction.group(1) == "input":
                     cell.inputs.append(pin.group(1))
                 elif direction.group(1) == "output":
@@ -419,35 +419,6 @@ class Model:
             return ("pin", name, pin)
         return None
 
-    def depth(self, bit):
-        """Gate levels from the free variables to BIT."""
-        if not hasattr(self, "depths"):
-            self.depths = {}
-        stack = [bit]
-        while stack:
-            current = stack[-1]
-            if current in self.depths:
-                stack.pop()
-                continue
-            if current.startswith("1'b") or self.boundary_key(current) is not None:
-                self.depths[current] = 0
-                stack.pop()
-                continue
-            name, pin = self.driver[current]
-            if name == "assign":
-                sources = [pin]
-            else:
-                master, pins = self.netlist.instances[name]
-                sources = [pins[variable][0] for variable in self.cells[master].inputs if variable in pins]
-            missing = [source for source in sources if source not in self.depths]
-            if missing:
-                stack.extend(missing)
-                continue
-            step = 0 if name == "assign" else 1
-            self.depths[current] = step + max((self.depths[source] for source in sources), default=0)
-            stack.pop()
-        return self.depths[bit]
-
     def value(self, bit):
         stack = [bit]
         while stack:
@@ -669,8 +640,6 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--depth-slack", type=int,
-                        help="cut only at old nets at most this many gate levels deeper than the new net")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -731,9 +700,6 @@ def main():
         if value not in (0, MASK):
             for candidate_value, inverted in ((value, False), (value ^ MASK, True)):
                 matches = by_value.get(candidate_value)
-                if args.depth_slack is not None:
-                    matches = [name for name in matches or []
-                               if old.depth(name) <= new.depth(bit) + args.depth_slack]
                 if matches:
                     candidates[bit] = (min(matches, key=lambda name: (distance(name, anchor), name)), inverted)
                     break
