@@ -1,6 +1,7 @@
 name,figure,value
 calvert_l2c,bench_hit_cycles_per_line,2
 calvert_l2c,bench_hit_latency_cycles,9
+calvert_l2c,bench_standby_fill_response_cycles,15
 calvert_l2c,cell_area_um2,6994.96
 calvert_l2c,core_area_um2,69466.1
 calvert_l2c,die_area_um2,212867
@@ -16,6 +17,7 @@ calvert_l2c,timed_endpoints,27838
 calvert_l2c,wire_length_um,1.15842e+06
 calvert_l2c_eco,bench_hit_cycles_per_line,2
 calvert_l2c_eco,bench_hit_latency_cycles,9
+calvert_l2c_eco,bench_standby_fill_response_cycles,15
 calvert_l2c_eco,cell_area_um2,6995.22
 calvert_l2c_eco,core_area_um2,69466.1
 calvert_l2c_eco,die_area_um2,212867
@@ -29,8 +31,25 @@ calvert_l2c_eco,setup_slack_ns,0.013072
 calvert_l2c_eco,synth_cells,26272
 calvert_l2c_eco,timed_endpoints,27838
 calvert_l2c_eco,wire_length_um,1.15732e+06
+calvert_l2c_wake,bench_hit_cycles_per_line,2
+calvert_l2c_wake,bench_hit_latency_cycles,9
+calvert_l2c_wake,bench_standby_fill_response_cycles,9
+calvert_l2c_wake,cell_area_um2,7147.47
+calvert_l2c_wake,core_area_um2,69466.1
+calvert_l2c_wake,die_area_um2,212867
+calvert_l2c_wake,excepted_endpoints,244
+calvert_l2c_wake,exceptions,14
+calvert_l2c_wake,hold_slack_ns,0.018995
+calvert_l2c_wake,max_delays_ns,0.943
+calvert_l2c_wake,period_ns,0.943
+calvert_l2c_wake,power_mw,167.455
+calvert_l2c_wake,setup_slack_ns,0.012605
+calvert_l2c_wake,synth_cells,26419
+calvert_l2c_wake,timed_endpoints,27838
+calvert_l2c_wake,wire_length_um,1.16498e+06
 l2c_bank,bench_hit_cycles_per_line,2
 l2c_bank,bench_hit_latency_cycles,9
+l2c_bank,bench_standby_fill_response_cycles,15
 l2c_bank,cell_area_um2,1645.22
 l2c_bank,core_area_um2,32088
 l2c_bank,die_area_um2,32879.6
@@ -45,6 +64,7 @@ l2c_bank,timed_endpoints,9890
 l2c_bank,wire_length_um,270269
 l2c_bank_eco,bench_hit_cycles_per_line,2
 l2c_bank_eco,bench_hit_latency_cycles,9
+l2c_bank_eco,bench_standby_fill_response_cycles,15
 l2c_bank_eco,cell_area_um2,1652
 l2c_bank_eco,core_area_um2,32088
 l2c_bank_eco,die_area_um2,32879.6
