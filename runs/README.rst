@@ -84,6 +84,12 @@ bank-eco-release-1.0.1  release, PASS         +48.0     0         +19.2      0  
 top-eco-release-1.0.1   release, PASS         +13.1     0         +19.0      0         0       -
 wake-spares-1, bank     spare round, by hand  +41.5     0         +19.6      -         0       -
 wake-spares-1, top      spare round, by hand  +14.7     0         +19.2      -         0       -
+wake-1, bank            spare round           +41.5     0         +19.6      0         0       -
+bank-wake-signoff-1     sign-off, FAIL        +48.0     0         +19.2      0         0       17,438
+bank-wake-signoff-2     sign-off, PASS        +48.0     0         +19.2      0         0       17,438
+bank-wake-release-1     release, PASS         +48.0     0         +19.2      0         0       17,438
+wake-1, top             three rounds          +11.6     0         +19.2      0         0       -
+top-wake-signoff-1      sign-off, PASS        +12.6     0         +19.0      0         0       140,743
 ======================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -152,6 +158,12 @@ The rows wake-spares-1 are the spare round of the early-wake revision,
 tried by hand on copies of eco-1's last round databases, with the flow's
 extraction after the round (``spares_trial_1.rst``).
 
+The rows wake-1 are the early-wake revision's rounds at 0.943 ns, with the
+flow's extraction after the last round of each level, and the sign-off runs
+below them judge those layouts (``wake_revision_1.rst``). bank-wake-signoff-1
+failed on the frozen check, which counts the spare flip-flops as added
+registers, and on the missing record; the spares were then excepted.
+
 2 Records
 =========
 
@@ -194,6 +206,9 @@ File                           Contents
 ``release_1_0_1.rst``          Release 1.0.1: one call from a fresh clone,
                                and the hand-off folders read alone
 ``release_1_0_1.txt``          Lines of the reports of release-1.0.1
+``wake_revision_1.rst``        wake-1: the early-wake revision's functional
+                               patch, rounds, own checks and sign-off runs
+``wake_revision_1.txt``        Lines of the reports of wake-1
 ``mutant_proofs_1.rst``        mutant-proofs-1: the proofs of the top's
                                mutants 90 and 108 from the repository, with
                                their seeded cases
