@@ -446,6 +446,11 @@ reads in the same cycle. The ID register's bits [15:8] give the revision
 the top's parameter ``REVISION``, so the base and ECO revisions synthesize
 to the same netlist as before the change.
 
+The revision is made as a functional ECO on the ECO revision's routed
+databases, with spare cells added at both levels for later fixes in the
+metal layers alone. It runs at 0.943 ns under the ECO revision's limits and
+is signed off as ``l2c_bank_wake`` and ``calvert_l2c_wake``.
+
 6 Clocks, resets and crossings
 ==============================
 
