@@ -53,6 +53,7 @@ def main():
                         help="STEP=RUN for each sign-off step")
     parser.add_argument("--layout", action="append", default=[],
                         help="STEP=LAYOUT, given after the command")
+    parser.add_argument("--root", help="clone folder, left out of the paths")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -91,6 +92,8 @@ def main():
             faults.append(f"{name}: step not in the log")
     out += ["", "=== every sign-off step passed" if finished else "=== the call did not end with every step passed"]
 
+    if args.root:
+        out = [line.replace(args.root.rstrip("/") + "/", "") for line in out]
     if faults:
         for fault in faults:
             print(f"report_lines: {fault}", file=sys.stderr)
