@@ -10,6 +10,7 @@ import shutil
 import signal
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -20,8 +21,10 @@ HERE = Path(__file__).resolve().parent
 # Proofs and their cases
 # ---------------------------------------------------------------------------
 # Each change is an exact text and its replacement, and must match once.
-# The mutant case is proven by k-induction. Every seeded case must fail with
-# a trace from the start state.
+# Changes go to the compared module's file, or by file name to any file that
+# the proof lists as mutated. Each of those gets a copy whose module name
+# ends in _mutant. The mutant case is proven by k-induction. Every seeded
+# case must fail with a trace from the start state.
 
 # Kind compare of the stage 3 write flag stuck at 1
 MUTANT_90 = (
@@ -87,6 +90,9 @@ PROOFS = {
 }
 
 
+SOLVER_SLOTS = 2
+
+
 class SetupError(Exception):
     pass
 
@@ -129,30 +135,57 @@ def strip_concurrent_assertions(text):
     return "".join(pieces), asserts
 
 
+def by_file(changes, default):
+    return changes if isinstance(changes, dict) else {default: changes}
+
+
+def rename_module(text, module, where):
+    text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+    if count != 1:
+        raise SetupError(f"{where}: module {module} declared {count} times, not once")
+    return text
+
+
 def prepare_case(proof_name, proof, case, folder, rtl):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    module = proof["module"]
+    module_file = f"{proof['module']}.sv"
+    mutated = proof.get("mutated", [module_file])
+    rtl_changes = by_file(case.get("rtl", []), module_file)
+    for name in rtl_changes:
+        if name not in mutated:
+            raise SetupError(f"{name}: changed, but no mutated copy of it is made")
+
+    # RTL and the mutated copies
     left_out = 0
     for name in proof["files"]:
         source = rtl / name
         if not source.is_file():
             raise SetupError(f"missing {source}")
         text = source.read_text()
-        if name != f"{module}.sv":
+        if name not in mutated:
             (folder / name).write_text(text)
             continue
         text, asserts = strip_concurrent_assertions(text)
         left_out += asserts
         (folder / name).write_text(text)
-        mutant = apply_changes(text, [(f"module {module}\n", f"module {module}_mutant\n")],
-                               f"{name} module name")
-        mutant = apply_changes(mutant, case.get("rtl", []), name)
+        module = name[:-len(".sv")]
+        mutant = rename_module(text, module, name)
+        mutant = apply_changes(mutant, rtl_changes.get(name, []), name)
         (folder / f"{module}_mutant.sv").write_text(mutant)
-    harness = (HERE / f"{proof_name}.sv").read_text()
-    harness = apply_changes(harness, case.get("harness", []), f"{proof_name}.sv")
-    (folder / f"{proof_name}.sv").write_text(harness)
+
+    # Harness
+    own = f"{proof_name}.sv"
+    harness_changes = by_file(case.get("harness", []), own)
+    for name in proof.get("harness", []) + [own]:
+        source = HERE / name
+        if not source.is_file():
+            raise SetupError(f"missing {source}")
+        text = apply_changes(source.read_text(), harness_changes.pop(name, []), name)
+        (folder / name).write_text(text)
+    if harness_changes:
+        raise SetupError(f"changes to files outside the harness: {', '.join(harness_changes)}")
     shutil.copy(HERE / f"{proof_name}.sby", folder)
     return left_out
 
@@ -183,8 +216,7 @@ def run_sby(folder, proof_name, task, timeout):
     return (words[0] if words else "NO_STATUS"), elapsed, log
 
 
-def failed_assertions(log, harness):
-    lines = harness.read_text().splitlines()
+def failed_assertions(log, folder, own):
     first = {}
     for match in re.finditer(r"failed assertion \S+ at (\S+?\.sv):(\d+)\.\S+ step (\d+)",
                              log.read_text()):
@@ -194,7 +226,13 @@ def failed_assertions(log, harness):
             first[place] = step
     failures = []
     for (name, line), step in first.items():
-        text = lines[line - 1].strip() if name == harness.name else f"{name}:{line}"
+        source = folder / Path(name).name
+        if not source.is_file():
+            text = f"{name}:{line}"
+        else:
+            text = source.read_text().splitlines()[line - 1].strip()
+            if source.name != own:
+                text = f"{source.name}: {text}"
         failures.append((step, line, text))
     return sorted(failures)
 
@@ -216,7 +254,7 @@ def run_case(proof_name, proof, case_name, case, out, rtl, timeout):
             return True, [f"{head} PASS, proven by k-induction {note}"]
         return False, [f"{head} FAIL, not proven ({status}) {note}"]
 
-    failures = failed_assertions(log, folder / f"{proof_name}.sv")
+    failures = failed_assertions(log, folder, f"{proof_name}.sv")
     if status == "FAIL" and failures:
         report = [f"{head} PASS, caught at step {failures[0][0]} {note}"]
         report += [f"    step {step:2d}  line {line:3d}  {text}" for step, line, text in failures]
@@ -261,18 +299,50 @@ def main():
     for line in report:
         print(line, flush=True)
 
-    # Cases in turn
+    # Cases, at most two solver processes at a time
+    # A proof runs its base case and its induction side by side, so it
+    # takes both slots, and a seeded case takes one.
+    jobs = [(proof_name, case_name) for proof_name in args.proofs
+            for case_name in PROOFS[proof_name]["cases"]]
+    results = {}
+    free = [SOLVER_SLOTS]
+    ready = threading.Condition()
+
+    def work(proof_name, case_name, slots):
+        outcome = run_case(proof_name, PROOFS[proof_name], case_name,
+                           PROOFS[proof_name]["cases"][case_name], args.out,
+                           args.rtl.resolve(), args.timeout)
+        with ready:
+            results[(proof_name, case_name)] = outcome
+            free[0] += slots
+            ready.notify_all()
+
     passed = 0
     failed = 0
-    for proof_name in args.proofs:
-        for case_name, case in PROOFS[proof_name]["cases"].items():
-            good, lines = run_case(proof_name, PROOFS[proof_name], case_name, case, args.out,
-                                   args.rtl.resolve(), args.timeout)
+    shown = 0
+
+    def show_finished():
+        nonlocal passed, failed, shown
+        while shown < len(jobs) and jobs[shown] in results:
+            good, lines = results[jobs[shown]]
             for line in lines:
                 print(line, flush=True)
-            report += lines
+            report.extend(lines)
             passed += good
             failed += not good
+            shown += 1
+
+    with ready:
+        for proof_name, case_name in jobs:
+            slots = SOLVER_SLOTS if case_name == "mutant" else 1
+            while free[0] < slots:
+                ready.wait()
+                show_finished()
+            free[0] -= slots
+            threading.Thread(target=work, args=(proof_name, case_name, slots)).start()
+        while shown < len(jobs):
+            ready.wait()
+            show_finished()
 
     closing = f"{passed} passed, {failed} failed"
     print(closing)
