@@ -46,6 +46,19 @@ MUTANT_108 = (
     "        end\n",
 )
 
+# Bank proofs, with the macro wrappers read as black boxes
+BANK_FILES = ["l2c_pkg.sv", "l2c_sram_tag.sv", "l2c_sram_data.sv", "l2c_sram_check.sv",
+              "l2c_clock_gate.sv", "l2c_secded_encode.sv", "l2c_secded_decode.sv",
+              "l2c_bank_lookup.sv", "l2c_bank_plru.sv", "l2c_bank.sv"]
+BANK_HARNESS = ["clock_gate_cell.sv", "l2c_bank_miter.sv"]
+
+# Tag clock gate's test enable stuck at 1
+MUTANT_7 = {
+    "l2c_clock_gate.sv": [("    .SE   (test_enable),\n", "    .SE   (1'b1),\n")],
+    "l2c_bank.sv": [("  l2c_clock_gate u_tag_clock_gate (\n",
+                     "  l2c_clock_gate_mutant u_tag_clock_gate (\n")],
+}
+
 PROOFS = {
     "mutant_90": {
         "module": "l2c_arbiter",
@@ -84,6 +97,29 @@ PROOFS = {
                     "    end\n",
                     "",
                 )],
+            },
+        },
+    },
+    "mutant_7": {
+        "module": "l2c_bank",
+        "files": BANK_FILES,
+        "mutated": ["l2c_bank.sv", "l2c_clock_gate.sv"],
+        "harness": BANK_HARNESS,
+        "cases": {
+            "mutant": {"rtl": MUTANT_7},
+            "select_in_standby": {"rtl": {
+                **MUTANT_7,
+                "l2c_bank.sv": MUTANT_7["l2c_bank.sv"] + [(
+                    "  assign tag_chip_enable  = tag_write | {2{input_valid}};\n",
+                    "  assign tag_chip_enable  = tag_write | {2{input_valid | standby}};\n",
+                )],
+            }},
+            "standby_busy": {
+                "rtl": MUTANT_7,
+                "harness": {"l2c_bank_miter.sv": [(
+                    "      assume (original.idle && !req_valid);\n",
+                    "      assume (original.init_done && !req_valid);\n",
+                )]},
             },
         },
     },
