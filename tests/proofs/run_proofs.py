@@ -59,6 +59,15 @@ MUTANT_7 = {
                      "  l2c_clock_gate_mutant u_tag_clock_gate (\n")],
 }
 
+# Bit 5 of the input context register's next value inverted
+MUTANT_11 = (
+    "      input_ctx <= req_ctx;\n"
+    "    end\n",
+    "    end\n"
+    "    input_ctx <= (req_valid ? req_ctx : input_ctx) ^ CTX_BITS'(1 << 5);\n",
+)
+
+
 PROOFS = {
     "mutant_90": {
         "module": "l2c_arbiter",
@@ -120,6 +129,24 @@ PROOFS = {
                     "      assume (original.idle && !req_valid);\n",
                     "      assume (original.init_done && !req_valid);\n",
                 )]},
+            },
+        },
+    },
+    "mutant_11": {
+        "module": "l2c_bank",
+        "files": BANK_FILES,
+        "mutated": ["l2c_bank.sv"],
+        "harness": BANK_HARNESS,
+        "cases": {
+            "mutant": {"rtl": [MUTANT_11]},
+            "between_requests": {"rtl": [(
+                MUTANT_11[0],
+                "    end\n"
+                "    input_ctx <= req_valid ? req_ctx : input_ctx ^ CTX_BITS'(1 << 5);\n",
+            )]},
+            "back_to_back": {
+                "rtl": [MUTANT_11],
+                "harness": {"l2c_bank_miter.sv": [("      assume (!req_last);\n", "")]},
             },
         },
     },
