@@ -68,6 +68,32 @@ MUTANT_11 = (
 )
 
 
+# Syndrome bit 6 stuck at 0 in the compare of one check bit, at tag way 1
+# alone. The decoder's copy takes a parameter that the lookup's copy sets
+# for way 1 only.
+def check_compare(check_bit):
+    return {
+        "l2c_secded_decode.sv": [
+            ("  parameter int CHECK_BITS = 8\n) (\n",
+             "  parameter int CHECK_BITS = 8,\n"
+             "  parameter bit MUTATED    = 1'b0\n) (\n"),
+            ("      check_flip[bit_index] = syndrome == CHECK_BITS'(1 << bit_index);\n",
+             f"      check_flip[bit_index] = (MUTATED && bit_index == {check_bit}"
+             " ? syndrome & ~CHECK_BITS'(1 << 6) : syndrome)\n"
+             "                              == CHECK_BITS'(1 << bit_index);\n"),
+        ],
+        "l2c_bank_lookup.sv": [
+            ("    l2c_secded_decode #(\n",
+             "    l2c_secded_decode_mutant #(\n"
+             "      .MUTATED    (index == 1),\n"),
+        ],
+        "l2c_bank.sv": [("  l2c_bank_lookup #(\n", "  l2c_bank_lookup_mutant #(\n")],
+    }
+
+
+# Mutant 15 is the compare of check bit 5
+MUTANT_15 = check_compare(5)
+
 PROOFS = {
     "mutant_90": {
         "module": "l2c_arbiter",
@@ -147,6 +173,23 @@ PROOFS = {
             "back_to_back": {
                 "rtl": [MUTANT_11],
                 "harness": {"l2c_bank_miter.sv": [("      assume (!req_last);\n", "")]},
+            },
+        },
+    },
+    "mutant_15": {
+        "module": "l2c_bank",
+        "files": BANK_FILES,
+        "mutated": ["l2c_bank.sv", "l2c_bank_lookup.sv", "l2c_secded_decode.sv"],
+        "harness": BANK_HARNESS,
+        "cases": {
+            "mutant": {"rtl": MUTANT_15},
+            "check_bit_6": {"rtl": check_compare(6)},
+            "free_tag_data": {
+                "rtl": MUTANT_15,
+                "harness": {"l2c_bank_miter.sv": [(
+                    "      tag_held[half]   <= tag_acts[half]   ? tag_next[half]   : tag_shown[half];\n",
+                    "      tag_held[half]   <= tag_next[half];\n",
+                )]},
             },
         },
     },
