@@ -212,6 +212,9 @@ File                           Contents
 ``mutant_proofs_1.rst``        mutant-proofs-1: the proofs of the top's
                                mutants 90 and 108 from the repository, with
                                their seeded cases
+``mutant_proofs_2.rst``        mutant-proofs-2: the proofs of the bank's
+                               mutants 7, 11 and 15 added to those of the
+                               top, all cases from one call
 ``spares_trial_1.rst``         Spare groups tried on both routed levels,
                                and the check seen to fail
 =============================  ==============================================
