@@ -16,7 +16,7 @@ include mk/model.mk
 
 .PHONY: all ci test unit bench pytest function-check bank-place top-synth handoff handoff-timing \
         equivalence equivalence-frozen early floorplan-check-bank place layout views \
-        scan-check fourstate vt-check mutant-proofs signoff clean \
+        scan-check fourstate vt-check mutant-proofs signoff clean layout-sums layout-sums-check \
         signoff-l2c_bank signoff-calvert_l2c signoff-l2c_bank_eco signoff-calvert_l2c_eco \
         floorplan-check-top flat-timing-base flat-timing-eco
 
@@ -103,6 +103,22 @@ handoff: layout eco wake
 	printf 'ID 0x4C320118\nREVISION 1\n' > $(HANDOFF)/wake_1p06ghz/id.txt
 	python3 flow/scripts/handoff_sdc.py check $(HANDOFF)/*/*.sdc
 	cd $(HANDOFF) && sha256sum */* > MANIFEST.sha256
+
+# Sums of the layout files of every level and revision that repeat byte for
+# byte (DEF, netlists, Liberty, LEF, parasitics and view SDCs). The GDS is
+# left out because its writer stamps the time; flow/scripts/gds_same.py
+# compares it. LAYOUT_SUMS names a list to check the build against.
+LAYOUT_LEVELS   := l2c_bank calvert_l2c l2c_bank_eco calvert_l2c_eco l2c_bank_wake calvert_l2c_wake
+LAYOUT_SUMS     ?= runs/release_1_1_layout.sha256
+
+layout-sums: layout eco wake
+	cd $(BUILD) && sha256sum $(foreach level,$(LAYOUT_LEVELS),$(foreach kind,def v lib lef spef sdc,\
+	    $(level)/views/*.$(kind))) > layout.sha256
+	@echo "layout-sums: $$(wc -l < $(BUILD)/layout.sha256) files in $(BUILD)/layout.sha256"
+
+layout-sums-check:
+	cd $(BUILD) && sha256sum --check --quiet $(abspath $(LAYOUT_SUMS))
+	@echo "layout-sums-check: every file of $(LAYOUT_SUMS) repeats byte for byte"
 
 # Each revision's hand-off folder alone in fresh timing sessions, of the
 # flow's timing engine and of OpenSTA, both modes at SS and FF, against the
