@@ -90,6 +90,12 @@ bank-wake-signoff-2     sign-off, PASS        +48.0     0         +19.2      0  
 bank-wake-release-1     release, PASS         +48.0     0         +19.2      0         0       17,438
 wake-1, top             three rounds          +11.6     0         +19.2      0         0       -
 top-wake-signoff-1      sign-off, PASS        +12.6     0         +19.0      0         0       140,743
+bank-release-1.1        release, PASS         +72.7     0         +8.4       0         0       17,397
+top-release-1.1         release, PASS         +7.1      0         +19.0      0         0       140,591
+bank-eco-release-1.1    release, PASS         +48.0     0         +19.2      0         0       17,405
+top-eco-release-1.1     release, PASS         +13.1     0         +19.0      0         0       -
+bank-wake-release-1.1   release, PASS         +48.0     0         +19.2      0         0       17,438
+top-wake-release-1.1    release, PASS         +12.6     0         +19.0      0         0       140,743
 ======================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -154,6 +160,10 @@ configurations from one call of ``make signoff RELEASE=1`` in a fresh clone
 of release 1.0.1, which built every layout itself, byte-identical again,
 with the lock check (``release_1_0_1.rst``).
 
+The rows release-1.1 are the six configurations from one call of ``make
+signoff RELEASE=1`` in a fresh clone of release 1.1, which built every
+layout of the three revisions itself (``release_1_1.rst``).
+
 The rows wake-spares-1 are the spare round of the early-wake revision,
 tried by hand on copies of eco-1's last round databases, with the flow's
 extraction after the round (``spares_trial_1.rst``).
@@ -217,4 +227,11 @@ File                           Contents
                                top, all cases from one call
 ``spares_trial_1.rst``         Spare groups tried on both routed levels,
                                and the check seen to fail
+``release_1_1.rst``            Release 1.1: the six configurations from
+                               one call in a fresh clone, the layouts
+                               compared, the hand-off read alone
+``release_1_1.txt``            Lines of the reports of release-1.1,
+                               written by ``report_lines.py``
+``release_1_1_layout.sha256``  Sums of the layout files of release-1.1,
+                               written by ``make layout-sums``
 =============================  ==============================================

@@ -179,6 +179,11 @@ with ``--record``, since that option is refused together with
 configurations comes from bench-only runs with ``--record``, because the
 record check failed on a figure it did not hold.
 
+The top's run with ``--release`` was not made on these layouts. Both
+early-wake configurations gave SIGNOFF PASS with the release bars in
+release-1.1, on layouts that the release call built again from the
+repository with the same figures (``release_1_1.rst``).
+
 7 Flat timing and hand-off
 ==========================
 
