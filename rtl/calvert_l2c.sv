@@ -168,6 +168,7 @@ module calvert_l2c
   logic [15:0]               cand_key;
   logic [LINE_ADDR_BITS-1:0] cand_addr;
   logic [CORE_ID_BITS-1:0]   cand_id;
+  logic                      cand_wait;
   logic                      replay_issue;
   logic                      result_free;
   logic                      result_park;
@@ -181,7 +182,8 @@ module calvert_l2c
   logic [4:0]                mshr_head_index;
   logic                      mshr_alloc_ok;
   logic [4:0]                mshr_alloc_index;
-  logic                      mshr_any_free;
+  logic                      dab_waiting;
+  logic                      waiter_room;
   logic                      mshr_alloc_valid;
   logic [LINE_ADDR_BITS-1:0] mshr_alloc_addr;
   logic [CORE_ID_BITS-1:0]   mshr_alloc_id;
@@ -467,7 +469,9 @@ module calvert_l2c
     .answer_data    (fill_read_data)
   );
 
-  l2c_arbiter u_arbiter (
+  l2c_arbiter #(
+    .MSHR_ENTRIES (MSHR_ENTRIES)
+  ) u_arbiter (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .head_valid         (head_valid),
@@ -500,14 +504,18 @@ module calvert_l2c
     .cand_key           (cand_key),
     .cand_addr          (cand_addr),
     .cand_id            (cand_id),
+    .cand_wait          (cand_wait),
     .replay_issue       (replay_issue),
     .result_free        (result_free),
     .result_park        (result_park),
     .result_wait_any    (result_wait_any),
     .result_entry       (result_entry),
+    .dab_waiting        (dab_waiting),
+    .waiter_room        (waiter_room),
     .mshr_head_match    (mshr_head_match),
     .mshr_head_index    (mshr_head_index),
     .mshr_alloc_ok      (mshr_alloc_ok),
+    .mshr_count         (mshr_count),
     .mshr_alloc_valid   (mshr_alloc_valid),
     .mshr_alloc_addr    (mshr_alloc_addr),
     .mshr_alloc_id      (mshr_alloc_id),
@@ -593,6 +601,7 @@ module calvert_l2c
     .cand_key           (cand_key),
     .cand_addr          (cand_addr),
     .cand_id            (cand_id),
+    .cand_wait          (cand_wait),
     .replay_issue       (replay_issue),
     .result_free        (result_free),
     .result_park        (result_park),
@@ -603,7 +612,8 @@ module calvert_l2c
     .mshr_alloc_index   (mshr_alloc_index),
     .mshr_free_valid    (mshr_free_valid),
     .mshr_free_index    (mshr_result_index),
-    .mshr_any_free      (mshr_any_free),
+    .waiting            (dab_waiting),
+    .waiter_room        (waiter_room),
     .bank_awake         (bank_awake),
     .parked_for_bank    (parked_for_bank),
     .count              (dab_count)
@@ -625,7 +635,6 @@ module calvert_l2c
     .head_match_index  (mshr_head_index),
     .alloc_ok          (mshr_alloc_ok),
     .alloc_index       (mshr_alloc_index),
-    .any_free          (mshr_any_free),
     .alloc_valid       (mshr_alloc_valid),
     .alloc_addr        (mshr_alloc_addr),
     .alloc_id          (mshr_alloc_id),

@@ -4,7 +4,9 @@
 
 module l2c_arbiter
   import l2c_pkg::*;
-(
+#(
+  parameter int MSHR_ENTRIES = 24
+) (
   input  logic                       clk,
   input  logic                       rst_n,
 
@@ -45,6 +47,7 @@ module l2c_arbiter
   input  logic [15:0]                cand_key,
   input  logic [LINE_ADDR_BITS-1:0]  cand_addr,
   input  logic [CORE_ID_BITS-1:0]    cand_id,
+  input  logic                       cand_wait,
   output logic                       replay_issue,
 
   // Results for the delayed-access buffer
@@ -52,11 +55,14 @@ module l2c_arbiter
   output logic                       result_park,
   output logic                       result_wait_any,
   output logic [4:0]                 result_entry,
+  input  logic                       dab_waiting,
+  output logic                       waiter_room,
 
   // Miss-status registers
   input  logic                       mshr_head_match,
   input  logic [4:0]                 mshr_head_index,
   input  logic                       mshr_alloc_ok,
+  input  logic [5:0]                 mshr_count,
   output logic                       mshr_alloc_valid,
   output logic [LINE_ADDR_BITS-1:0]  mshr_alloc_addr,
   output logic [CORE_ID_BITS-1:0]    mshr_alloc_id,
@@ -128,6 +134,7 @@ module l2c_arbiter
   logic [STAGES-1:0]         stage_valid;
   logic [STAGES-1:0]         stage_bankop;
   logic [STAGES-1:0]         stage_answer;
+  logic [STAGES-1:0]         stage_waiter;
   logic [1:0]                stage_kind  [STAGES];
   logic [LINE_ADDR_BITS-1:0] stage_addr  [STAGES];
   logic [4:0]                stage_entry [STAGES];
@@ -221,11 +228,14 @@ module l2c_arbiter
                          & write_room & (answer_room | ~fill_cand_answer)));
 
   // Replay candidate
+  // A replay or a new request waits for as long as a fill candidate is
+  // pending, and the candidates hold until they issue. Priority inside one
+  // cycle alone lets a stream of reads keep the bus slots that a fill needs.
   logic [1:0] cand_bank;
   logic       replay_go;
 
   assign cand_bank = cand_key[3:2];
-  assign replay_go = cand_valid & ~fill_go
+  assign replay_go = cand_valid & ~fill_cand_valid
                    & bank_awake[cand_bank] & ~bank_busy[cand_bank]
                    & ~set_conflict[1] & ~line_conflict[1]
                    & (cand_op ? write_room : read_room);
@@ -250,7 +260,7 @@ module l2c_arbiter
                         | line_conflict[2]
                         | set_conflict[2];
 
-  assign new_go = head_bankop & ~head_park_cond & ~fill_go & ~replay_go
+  assign new_go = head_bankop & ~head_park_cond & ~fill_cand_valid & ~replay_go
                 & ~bank_busy[head_bank]
                 & ~(cand_valid & (cand_bank == head_bank))
                 & (head_writeback ? write_room : (read_room & dab_alloc_ok));
@@ -299,9 +309,11 @@ module l2c_arbiter
     if (!rst_n) begin
       stage_valid[0]  <= 1'b0;
       stage_bankop[0] <= 1'b0;
+      stage_waiter[0] <= 1'b0;
     end else begin
       stage_valid[0]  <= fill_go | replay_go | new_go;
       stage_bankop[0] <= issue_write | issue_read;
+      stage_waiter[0] <= replay_go & cand_wait;
     end
   end
 
@@ -332,9 +344,11 @@ module l2c_arbiter
     if (!rst_n) begin
       stage_valid[STAGES-1:1]  <= '0;
       stage_bankop[STAGES-1:1] <= '0;
+      stage_waiter[STAGES-1:1] <= '0;
     end else begin
       stage_valid[STAGES-1:1]  <= stage_valid[STAGES-2:0];
       stage_bankop[STAGES-1:1] <= stage_bankop[STAGES-2:0];
+      stage_waiter[STAGES-1:1] <= stage_waiter[STAGES-2:0];
     end
   end
 
@@ -498,6 +512,8 @@ module l2c_arbiter
   logic result_fill;
   logic result_error;
   logic read_miss;
+  logic mshr_reserved;
+  logic mshr_take;
 
   assign result_read  = stage_bankop[4] & (stage_kind[4] == KIND_READ);
   assign result_write = stage_bankop[4] & (stage_kind[4] == KIND_WRITE);
@@ -505,13 +521,19 @@ module l2c_arbiter
   assign result_error = stage_valid[4] & (stage_kind[4] == KIND_ERROR);
   assign read_miss    = result_read & ~rsl_replay_q & ~rsl_tag_err_q & ~rsl_hit_q;
 
-  assign result_entry    = stage_entry[4];
-  assign result_free     = (result_read & ~rsl_replay_q & (rsl_tag_err_q | rsl_hit_q | mshr_alloc_ok))
-                         | (result_write & ~rsl_replay_q);
-  assign result_park     = ((result_read | result_write) & rsl_replay_q) | (read_miss & ~mshr_alloc_ok);
-  assign result_wait_any = read_miss & ~mshr_alloc_ok;
+  // Free MSHRs are kept for reads that already wait for one, so a miss
+  // that is not such a replay parks behind them while any waits or is in
+  // the stages.
+  assign mshr_reserved = dab_waiting | (|stage_waiter[STAGES-2:0]);
+  assign mshr_take     = mshr_alloc_ok & (stage_waiter[4] | ~mshr_reserved);
 
-  assign mshr_alloc_valid = read_miss & mshr_alloc_ok;
+  assign result_entry    = stage_entry[4];
+  assign result_free     = (result_read & ~rsl_replay_q & (rsl_tag_err_q | rsl_hit_q | mshr_take))
+                         | (result_write & ~rsl_replay_q);
+  assign result_park     = ((result_read | result_write) & rsl_replay_q) | (read_miss & ~mshr_take);
+  assign result_wait_any = read_miss & ~mshr_take;
+
+  assign mshr_alloc_valid = read_miss & mshr_take;
   assign mshr_alloc_addr  = stage_addr[4];
   assign mshr_alloc_id    = stage_id[4];
 
@@ -530,6 +552,31 @@ module l2c_arbiter
         ((result_write | result_fill) & (rsl_replay_q | ~rsl_dirty_q))) begin
       rbus_release[2] = 1'b1;
       rbus_release[3] = 1'b1;
+    end
+  end
+
+  // Room for the next waiting read
+  // Registered for the replay pick. It counts the free MSHRs without this
+  // cycle's frees and the waiting reads in the stages with the candidate,
+  // so it may be low a cycle late but never high while every free MSHR is
+  // spoken for.
+  logic [2:0] waiters_ahead;
+  logic [5:0] free_after;
+
+  always_comb begin
+    waiters_ahead = {2'd0, cand_valid & cand_wait};
+    for (int k = 0; k < STAGES - 1; k++) begin
+      waiters_ahead = waiters_ahead + {2'd0, stage_waiter[k]};
+    end
+  end
+
+  assign free_after = 6'(MSHR_ENTRIES) - mshr_count - {5'd0, mshr_alloc_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiter_room <= 1'b0;
+    end else begin
+      waiter_room <= free_after > {3'd0, waiters_ahead};
     end
   end
 

@@ -51,6 +51,7 @@ module l2c_dab
   output logic [15:0]                cand_key,
   output logic [LINE_ADDR_BITS-1:0]  cand_addr,
   output logic [CORE_ID_BITS-1:0]    cand_id,
+  output logic                       cand_wait,
   input  logic                       replay_issue,
 
   // Results
@@ -58,6 +59,8 @@ module l2c_dab
   input  logic                       result_park,
   input  logic                       result_wait_any,
   input  logic [4:0]                 result_entry,
+  output logic                       waiting,
+  input  logic                       waiter_room,
 
   // Miss-status events
   input  logic                       mshr_alloc_valid,
@@ -65,7 +68,6 @@ module l2c_dab
   input  logic [4:0]                 mshr_alloc_index,
   input  logic                       mshr_free_valid,
   input  logic [4:0]                 mshr_free_index,
-  input  logic                       mshr_any_free,
 
   // Sleep
   input  logic [BANKS-1:0]           bank_awake,
@@ -86,6 +88,9 @@ module l2c_dab
   logic [15:0]  key       [N];
   logic [4:0]   mshr      [N];
   logic [4:0]   pred      [N];
+  logic [4:0]   ticket    [N];
+  logic [4:0]   ticket_tail;
+  logic [4:0]   ticket_head;
 
   logic [N-1:0] head_eq;
   logic [N-1:0] skid_eq;
@@ -107,6 +112,8 @@ module l2c_dab
   logic         complete_release;
 
   logic         pick_valid;
+  logic         cand_hold;
+  logic         cand_load;
   logic [4:0]   pick;
   logic [N-1:0] pick_onehot;
   logic [N-1:0] upper;
@@ -242,6 +249,7 @@ module l2c_dab
         if (result_park && result_onehot[i]) begin
           parked[i]   <= 1'b1;
           wait_any[i] <= result_wait_any;
+          ticket[i]   <= ticket_tail;
         end
       end
     end
@@ -260,12 +268,35 @@ module l2c_dab
     lowest = requests & ~above_lowest(requests);
   endfunction
 
+  // Reads waiting for any MSHR
+  // Each takes a ticket when it parks, and only the oldest ticket may
+  // replay, once the arbiter has room for it. A new miss parks behind them,
+  // so a freed MSHR goes to the read that has waited longest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ticket_tail <= '0;
+      ticket_head <= '0;
+    end else begin
+      if (result_park && result_wait_any) begin
+        ticket_tail <= ticket_tail + 5'd1;
+      end
+      if (replay_issue && cand_wait) begin
+        ticket_head <= ticket_head + 5'd1;
+      end
+    end
+  end
+
+  assign waiting = |(valid & wait_any);
+
   // Replay pick, round robin
+  // The candidate stays until it issues. Were it left out of the next pick,
+  // a lone candidate would be there only every other cycle, and a stream of
+  // new requests could keep in step with it.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       eligible[i] = valid[i] & complete[i] & parked[i] & ~wait_mshr[i] & ~has_pred[i]
-                  & (~wait_any[i] | mshr_any_free) & bank_awake[key[i][3:2]]
-                  & ~cand_onehot[i];
+                  & (~wait_any[i] | (waiter_room & (ticket[i] == ticket_head)))
+                  & bank_awake[key[i][3:2]] & ~cand_onehot[i];
     end
   end
 
@@ -284,13 +315,16 @@ module l2c_dab
     end
   end
 
+  assign cand_hold = cand_valid & ~replay_issue & bank_awake[cand_key[3:2]];
+  assign cand_load = pick_valid & ~cand_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid  <= 1'b0;
       cand_entry  <= '0;
       cand_onehot <= '0;
       upper       <= '1;
-    end else begin
+    end else if (!cand_hold) begin
       cand_valid  <= pick_valid;
       cand_onehot <= pick_onehot;
       if (pick_valid) begin
@@ -310,9 +344,10 @@ module l2c_dab
   end
 
   always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      cand_op  <= |(op & pick_onehot);
-      cand_key <= pick_key;
+    if (cand_load) begin
+      cand_op   <= |(op & pick_onehot);
+      cand_wait <= |(wait_any & pick_onehot);
+      cand_key  <= pick_key;
     end
   end
 
@@ -325,7 +360,7 @@ module l2c_dab
 
   l2c_sram_dab_header u_header0 (
     .clk           (clk),
-    .read_enable   (pick_valid),
+    .read_enable   (cand_load),
     .read_address  (pick),
     .read_data     (header0_read),
     .write_enable  (alloc_valid),
@@ -335,7 +370,7 @@ module l2c_dab
 
   l2c_sram_dab_header u_header1 (
     .clk           (clk),
-    .read_enable   (pick_valid),
+    .read_enable   (cand_load),
     .read_address  (pick),
     .read_data     (header1_read),
     .write_enable  (alloc_valid),

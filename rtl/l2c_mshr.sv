@@ -24,7 +24,6 @@ module l2c_mshr
   // Allocation
   output logic                       alloc_ok,
   output logic [4:0]                 alloc_index,
-  output logic                       any_free,
   input  logic                       alloc_valid,
   input  logic [LINE_ADDR_BITS-1:0]  alloc_addr,
   input  logic [CORE_ID_BITS-1:0]    alloc_id,
@@ -97,8 +96,11 @@ module l2c_mshr
   logic [N-1:0]              send_wanted;
   logic [N-1:0]              send_onehot;
   logic [N-1:0]              pick_onehot;
+  logic [N-1:0]              upper;
+  logic [N-1:0]              upper_ready;
 
   logic                      pick_valid;
+  logic                      cand_hold;
 
   // Key matches of the input slots
   // As in the delayed-access buffer, the head and skid matches are
@@ -230,14 +232,17 @@ module l2c_mshr
     end
   end
 
+  // Bits above the lowest set bit
+  function automatic logic [N-1:0] above_lowest(input logic [N-1:0] requests);
+    above_lowest = requests << 1;
+    for (int step = 1; step < N; step *= 2) begin
+      above_lowest = above_lowest | (above_lowest << step);
+    end
+  endfunction
+
   // Lowest set bit
   function automatic logic [N-1:0] lowest(input logic [N-1:0] requests);
-    logic [N-1:0] below;
-    below = requests << 1;
-    for (int step = 1; step < N; step *= 2) begin
-      below = below | (below << step);
-    end
-    lowest = requests & ~below;
+    lowest = requests & ~above_lowest(requests);
   endfunction
 
   // Index of a one-hot vector
@@ -257,9 +262,10 @@ module l2c_mshr
   assign send_pending = |send_wanted;
   assign send_valid   = send_pending & send_enable;
 
-  // Fill candidate pick
+  // Fill candidate pick, round robin
   // Picks are one-hot and read the entries through AND-OR trees, because an
-  // encoded index followed by a multiplexer was too deep for the cycle.
+  // encoded index followed by a multiplexer was too deep for the cycle. The
+  // pointer is a mask of the entries above the last pick.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       ready[i] = valid[i] & ~fill_issued[i] & ~fill_cand_onehot[i]
@@ -267,7 +273,8 @@ module l2c_mshr
     end
   end
 
-  assign pick_onehot = lowest(ready);
+  assign upper_ready = ready & upper;
+  assign pick_onehot = (|upper_ready) ? lowest(upper_ready) : lowest(ready);
   assign pick_valid  = |ready;
 
   // Entry reads
@@ -295,15 +302,24 @@ module l2c_mshr
     end
   end
 
-  assign cand_load = pick_valid & ~send_valid;
+  // The candidate stays until it issues, so that a fill is offered to the
+  // arbiter in every cycle. A non-error candidate whose bank has left AWAKE
+  // is dropped and picked again once the bank is back.
+  assign cand_hold = fill_cand_valid & ~fill_issue_valid
+                   & (fill_cand_error | bank_awake[fill_cand_addr[3:2]]);
+  assign cand_load = pick_valid & ~send_valid & ~cand_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_cand_valid  <= 1'b0;
       fill_cand_onehot <= '0;
-    end else begin
+      upper            <= '1;
+    end else if (!cand_hold) begin
       fill_cand_valid  <= cand_load;
       fill_cand_onehot <= cand_load ? pick_onehot : '0;
+      if (cand_load) begin
+        upper <= pick_onehot[N-1] ? '1 : above_lowest(pick_onehot);
+      end
     end
   end
 
@@ -356,8 +372,6 @@ module l2c_mshr
       count       <= count + {5'd0, alloc_valid} - {5'd0, free_valid};
     end
   end
-
-  assign any_free = alloc_ok;
 
   // Registered matches against a direct compare
   // Each entry is compared in the assertion itself, so that every operand

@@ -82,12 +82,18 @@ module l2c_reg_port (
   // Both synchronizers are kept out of reset, so that each side sees the
   // other's level through its own reset. A cleared stage would show a false
   // low after release and end a held acknowledge or repeat an access.
+  // The request crosses gated by reg_rst_n, as reg_ack is, because its flop
+  // keeps its power-up value until reg_clk runs.
+  logic request_out;
+
+  assign request_out = request & reg_rst_n;
+
   l2c_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (request),
+    .d     (request_out),
     .q     (request_seen)
   );
 

@@ -490,8 +490,10 @@ module calvert_l2c_smoke_tb;
     writeback(line, 6'd54, fresh(40));
     read(line, 6'd55);
     drain();
-    if (mesh_reads != 7) begin
-      $display("ERROR: %0d mesh reads, expected 7", mesh_reads);
+    // The read-back's fill goes ahead of the later reads of its set and
+    // evicts one not yet read, which then misses too
+    if (mesh_reads != 8) begin
+      $display("ERROR: %0d mesh reads, expected 8", mesh_reads);
       errors++;
     end
 
