@@ -36,8 +36,12 @@ bench:
 pytest:
 	python3 -m pytest -q tests model/tests
 
+# Both four-state cases run, and either one failing fails the target
 fourstate:
-	bash tests/fourstate/run.sh rtl
+	@status=0; \
+	bash tests/fourstate/run.sh rtl || status=1; \
+	FOURSTATE_CASE=reg_clk_still bash tests/fourstate/run.sh rtl_reg_clk_still || status=1; \
+	exit $$status
 
 test: pytest unit bench fourstate
 
@@ -267,7 +271,11 @@ wake-scan-check:
 	    --netlist build/l2c_bank_wake/views/l2c_bank_final.v
 
 wake-fourstate:
-	FOURSTATE_DEFINES="$(WAKE_DEFINES)" bash tests/fourstate/run.sh rtl_wake
+	@status=0; \
+	FOURSTATE_DEFINES="$(WAKE_DEFINES)" bash tests/fourstate/run.sh rtl_wake || status=1; \
+	FOURSTATE_DEFINES="$(WAKE_DEFINES)" FOURSTATE_CASE=reg_clk_still \
+	    bash tests/fourstate/run.sh rtl_wake_reg_clk_still || status=1; \
+	exit $$status
 
 wake-vt-check:
 	python3 flow/scripts/check_vt_share.py build/l2c_bank_wake/views/l2c_bank_final.v

@@ -21,6 +21,14 @@ module l2c_reset_x_tb;
   localparam int WB_RSP_DELAY   = 20;
   localparam logic [31:0] ID_VALUE = {16'h4C32, 8'(`L2C_REVISION), 8'h18};
 
+  // Case with reg_clk still (+reg_clk_still)
+  localparam int STILL_RESET_CYCLES   = 20;
+  localparam int STILL_TRAFFIC_CYCLES = 3000;
+  localparam int STILL_TIMEOUT_CYCLES = 10000;
+  localparam int REG_RESET_EDGES      = 4;
+  localparam int REG_SETTLE_EDGES     = 4;
+  localparam int ROUND_ID_STRIDE      = 20;
+
   // -------------------------------------------------------------------------
   // Clocks and ports
   // -------------------------------------------------------------------------
@@ -81,8 +89,28 @@ module l2c_reset_x_tb;
   wire                       reg_ack;
   wire  [31:0]               reg_rdata;
 
+  bit reg_clk_still = $test$plusargs("reg_clk_still");
+  bit reg_clk_running;
+
   always #5 clk = ~clk;
-  always #17 reg_clk = ~reg_clk;
+
+  initial begin
+    if (reg_clk_still) wait (reg_clk_running);
+    forever #17 reg_clk = ~reg_clk;
+  end
+
+  // Both pins pass from X to 0 at time 0, after every process waits, so that
+  // the asynchronous assert of the reset synchronizers sees an edge. A pin
+  // that starts at 0 gives none, and the reg_rst_n synchronizer, and with it
+  // reg_ack, would stay X until reg_clk starts.
+  initial begin
+    if (reg_clk_still) begin
+      rst_n     = 1'bx;
+      reg_rst_n = 1'bx;
+      rst_n     <= 1'b0;
+      reg_rst_n <= 1'b0;
+    end
+  end
 
   calvert_l2c dut (.*);
 
@@ -93,6 +121,7 @@ module l2c_reset_x_tb;
   int  release_cycle = -1;
   int  failures;
   bit  checking;
+  bit  reg_requested;
 
   task automatic flag(input string what);
     failures++;
@@ -131,6 +160,7 @@ module l2c_reset_x_tb;
         if (mesh_dout_err === 1'b0 && $isunknown(mesh_dout_data))     flag("mesh_dout_data unknown on a good beat");
       end
       if (reg_ack === 1'b1 && $isunknown(reg_rdata)) flag("reg_rdata unknown while reg_ack");
+      if (reg_clk_still && !reg_requested && reg_ack === 1'b1) flag("reg_ack high before any request");
     end
   end
 
@@ -249,6 +279,7 @@ module l2c_reset_x_tb;
     reg_wdata <= data;
     @(posedge reg_clk);
     reg_req <= 1'b1;
+    reg_requested = 1'b1;
     while (reg_ack !== 1'b1) @(posedge reg_clk);
     read_data = reg_rdata;
     reg_req <= 1'b0;
@@ -261,19 +292,56 @@ module l2c_reset_x_tb;
     return {stored_tag[31:2], set[5:0], bank[1:0], stored_tag[1:0]};
   endfunction
 
+  logic [31:0] read_value;
+  int          errors_seen;
+  int          register_faults;
+
+  // Later rounds take new tags and their own IDs
+  task automatic traffic_round(input int round);
+    int base = (round % 3) * ROUND_ID_STRIDE;
+
+    // Read miss, write-back then read hit
+    core_transfer(CORE_OP_READ, line(0, 1, 32'h1234 + round), base + 1, 1'b0, '0);
+    core_writeback(line(1, 2, 32'h2345 + round), base + 2);
+    repeat (4) @(posedge clk);
+    core_transfer(CORE_OP_READ, line(1, 2, 32'h2345 + round), base + 3, 1'b0, '0);
+
+    // Nine write-backs into one set, so a dirty line is evicted
+    for (int way = 0; way < 9; way++) begin
+      core_writeback(line(2, 5, 32'h3000 + 9 * round + way), base + 8 + way);
+    end
+  endtask
+
+  task automatic check_traffic(input int rounds);
+    $display("response beats %0d, mesh reads %0d, mesh write-backs %0d, data-out beats %0d",
+             response_beats, mesh_reads, mesh_writebacks, dout_beats);
+    if (response_beats != 4 * rounds || mesh_reads < rounds || mesh_writebacks < rounds
+        || dout_beats < 2 * rounds) begin
+      $display("FAIL traffic did not complete");
+      errors_seen++;
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
-  logic [31:0] read_value;
-  int          errors_seen;
-
   initial begin : watchdog
-    repeat (TIMEOUT_CYCLES) @(posedge clk);
-    $display("FOURSTATE FAIL: time-out after %0d cycles", TIMEOUT_CYCLES);
+    int limit;
+    limit = reg_clk_still ? STILL_TIMEOUT_CYCLES : TIMEOUT_CYCLES;
+    repeat (limit) @(posedge clk);
+    $display("FOURSTATE FAIL: time-out after %0d cycles", limit);
     $fatal(1, "time-out");
   end
 
   initial begin
+    if (reg_clk_still) begin
+      reg_clk_still_case();
+    end else begin
+      reset_case();
+    end
+  end
+
+  task automatic reset_case();
     // Both resets from time 0
     repeat (RESET_CYCLES) @(posedge clk);
     @(posedge reg_clk);
@@ -294,26 +362,11 @@ module l2c_reset_x_tb;
       errors_seen++;
     end
 
-    // Read miss, write-back then read hit
-    core_transfer(CORE_OP_READ, line(0, 1, 32'h1234), 1, 1'b0, '0);
-    core_writeback(line(1, 2, 32'h2345), 2);
-    repeat (4) @(posedge clk);
-    core_transfer(CORE_OP_READ, line(1, 2, 32'h2345), 3, 1'b0, '0);
-
-    // Nine write-backs into one set, so a dirty line is evicted
-    for (int way = 0; way < 9; way++) begin
-      core_writeback(line(2, 5, 32'h3000 + way), 8 + way);
-    end
-
-    // Drain
+    // Traffic and drain
+    traffic_round(0);
     repeat (200) @(posedge clk);
 
-    $display("response beats %0d, mesh reads %0d, mesh write-backs %0d, data-out beats %0d",
-             response_beats, mesh_reads, mesh_writebacks, dout_beats);
-    if (response_beats != 4 || mesh_reads < 1 || mesh_writebacks < 1 || dout_beats < 2) begin
-      $display("FAIL traffic did not complete");
-      errors_seen++;
-    end
+    check_traffic(1);
     if (failures != 0 || errors_seen != 0) begin
       $display("FOURSTATE FAIL: %0d unknown outputs, %0d traffic faults", failures, errors_seen);
       $fatal(1, "four-state check failed");
@@ -322,6 +375,67 @@ module l2c_reset_x_tb;
     $display("FOURSTATE OUTPUTS KNOWN: checks from %0d cycles after reset release over %0d cycles",
              KNOWN_AFTER, cycle - release_cycle);
     $finish;
-  end
+  endtask
+
+  // Read against reset value
+  task automatic check_register(input string name, input logic [5:0] address,
+                                input logic [31:0] expected);
+    logic [31:0] value;
+    reg_access(1'b0, address, 32'h0, value);
+    if (value !== expected) begin
+      $display("FAIL register %s (0x%h) read %h, reset value %h", name, address, value, expected);
+      register_faults++;
+    end else begin
+      $display("register %s (0x%h) read %h", name, address, value);
+    end
+  endtask
+
+  task automatic reg_clk_still_case();
+    int rounds;
+
+    // Core reset only, reg_clk still and reg_rst_n asserted
+    repeat (STILL_RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("reset released at cycle %0d, checks from cycle %0d, reg_clk still",
+             release_cycle, release_cycle + KNOWN_AFTER);
+
+    // Traffic and drain
+    while (cycle - release_cycle < STILL_TRAFFIC_CYCLES) begin
+      traffic_round(rounds);
+      rounds++;
+    end
+    repeat (200) @(posedge clk);
+    check_traffic(rounds);
+
+    // reg_clk starts, reg_rst_n released on a rising edge
+    reg_clk_running = 1'b1;
+    repeat (REG_RESET_EDGES) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    $display("reg_clk started and reg_rst_n released at cycle %0d, after %0d rounds",
+             cycle, rounds);
+    repeat (REG_SETTLE_EDGES) @(posedge reg_clk);
+
+    // Settings, ID and bank states. The reset values are written out here
+    // rather than taken from l2c_pkg, so that a wrong constant there fails.
+    check_register("MODE",         6'h00, 32'd0);
+    check_register("QUIET_CYCLES", 6'h01, 32'd16);
+    check_register("MISS_LATENCY", 6'h02, 32'd200);
+    check_register("WAKE_DELAY",   6'h03, 32'd2);
+    check_register("AWAKE_WINDOW", 6'h04, 32'd16);
+    check_register("BANK_STATE",   6'h05, 32'd0);
+    check_register("ID",           6'h0F, ID_VALUE);
+    repeat (20) @(posedge clk);
+
+    if (failures != 0 || errors_seen != 0 || register_faults != 0) begin
+      $display("FOURSTATE FAIL: %0d unknown outputs, %0d traffic faults, %0d register faults",
+               failures, errors_seen, register_faults);
+      $fatal(1, "four-state check failed");
+    end
+    $display("FOURSTATE OUTPUTS KNOWN: checks from %0d cycles after reset release over %0d cycles, settings at reset values",
+             KNOWN_AFTER, cycle - release_cycle);
+    $finish;
+  endtask
 
 endmodule

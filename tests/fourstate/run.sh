@@ -3,8 +3,9 @@
 # run.sh  Four-state reset check of the slice RTL
 # ===========================================================================
 # Usage: tests/fourstate/run.sh NAME [RTL_DIR]
-# RTL_DIR stands in for rtl/ (a copy under build/ for the failing case), and
-# FOURSTATE_DEFINES lists the macros of a revision (NAME=VALUE).
+# RTL_DIR stands in for rtl/ (a copy under build/ for the failing case),
+# FOURSTATE_DEFINES lists the macros of a revision (NAME=VALUE), and
+# FOURSTATE_CASE picks the case: reset (default) or reg_clk_still.
 
 set -u
 
@@ -13,6 +14,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${2:-$root/rtl}" && pwd) || exit 1
 out=$root/build/fourstate/$name
 seed=${FOURSTATE_SEED:-1}
+test_case=${FOURSTATE_CASE:-reset}
+case $test_case in
+    reset|reg_clk_still) ;;
+    *) echo "fourstate: FAIL $name, unknown case $test_case"; exit 1 ;;
+esac
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -24,6 +30,9 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
     for define in ${FOURSTATE_DEFINES:-}; do
         echo "+define+$define"
     done
+    if [ "$test_case" = reg_clk_still ]; then
+        echo "+reg_clk_still"
+    fi
     echo "-v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     echo "$root/tb/macros/l2c_fault_pkg.sv"
     ls "$root"/tb/macros/*.sv | grep -v '/l2c_fault_pkg.sv$'
@@ -32,7 +41,7 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
     echo "$root/tests/fourstate/l2c_reset_x_tb.sv"
 } > "$out/files.f"
 while read -r file; do
-    if [[ $file == +define+* ]]; then
+    if [[ $file == +* ]]; then
         continue
     fi
     if [ ! -f "${file#-v }" ]; then
@@ -45,7 +54,8 @@ done < "$out/files.f"
 "$root/tools/fourstate.sh" "$out/files.f" l2c_reset_x_tb "$seed" "$out/sim.log"
 status=$?
 elapsed=$(( $(date +%s) - start ))
-grep -E '^(FAIL|FOURSTATE|reset released|response beats|fourstate:)' "$out/sim.log"
+grep -E '^(FAIL|FOURSTATE|reset released|response beats|reg_clk started|register |fourstate:)' \
+    "$out/sim.log"
 
 # Verdict
 # The testbench judges the outputs only. An assertion of the RTL reports to
