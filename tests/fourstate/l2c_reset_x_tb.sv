@@ -112,6 +112,19 @@ module l2c_reset_x_tb;
     end
   end
 
+  // Power-up state of the register port that holds a write of MODE. Left at
+  // X, the RTL takes the unknown write enable as no write, so the case would
+  // pass whatever the crossing does.
+  initial begin
+    if (reg_clk_still) begin
+      dut.u_reg_port.request       = 1'b1;
+      dut.u_reg_port.request_we    = 1'b1;
+      dut.u_reg_port.request_addr  = 6'h00;
+      dut.u_reg_port.request_wdata = 32'd2;
+      dut.u_reg_port.core_ack      = 1'b0;
+    end
+  end
+
   calvert_l2c dut (.*);
 
   // -------------------------------------------------------------------------
