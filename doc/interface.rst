@@ -296,7 +296,9 @@ reg_rdata   out   32      read data, valid while reg_ack is high after a read
 ==========  ====  ======  ===================================================
 
 ``reg_rdata`` is zero after a write. The round trip takes about six
-``reg_clk`` cycles plus four ``clk`` cycles.
+``reg_clk`` cycles plus four ``clk`` cycles. ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are low, and need not run before the first
+request.
 
 3 Registers
 ===========
@@ -304,7 +306,7 @@ reg_rdata   out   32      read data, valid while reg_ack is high after a read
 The registers are 32 bits wide and live in the core clock domain. Unused
 bits read as 0 and ignore writes. An address not listed reads 0 and ignores
 writes. Counters saturate at their largest value, and a write of any value
-clears them.
+clears them. A read does not clear them.
 
 ============  ==============  ====  ===========  ==============================
 Address       Name            Type  Reset        Contents
@@ -325,15 +327,15 @@ Address       Name            Type  Reset        Contents
 0x0F          ID              RO    0x4C32rr18   [31:16] 0x4C32, [15:8] REVISION, [7:0] MSHR_ENTRIES
 ============  ==============  ====  ===========  ==============================
 
-The ID register reads 0x4C320018 in the base and ECO revisions and
-0x4C320118 in the early-wake revision (rr is REVISION, Section 1.3).
-MODE values are 0 off, 1 idle-time and 2 standby. A write of 3 is taken as 0.
-A write of 0 to WAKE_DELAY is taken as 1. Bank states are 0 AWAKE, 1 STANDBY
-and 2 WAKING. A corrected tag error counts once, although the access that
-met it is replayed. A hit or miss counts when its bank reports it, so a
-replayed access counts once, at the lookup that is not replayed. A read that
-misses while every MSHR is busy is parked and counts once, at its later
-lookup.
+The ID register reads 0x4C320018 in the base and ECO revisions and 0x4C320118
+in the early-wake revision (rr is REVISION, Section 1.3). MODE values are 0
+off, 1 idle-time and 2 standby. A write whose MODE field is 3 is taken as 0,
+and one whose WAKE_DELAY field is 0 as 1. Bank states are 0 AWAKE, 1 STANDBY
+and 2 WAKING. A corrected tag error counts once, although the access that met
+it is replayed. A hit or miss counts when its bank reports it, so a replayed
+access counts once, at the lookup that is not replayed. A read that misses
+while every MSHR is busy, or while earlier reads wait for one, is parked and
+counts once, at its later lookup.
 
 4 Sleep controller
 ==================
@@ -349,17 +351,22 @@ In mode 0 (off) every bank is AWAKE.
 In mode 1 (idle-time) the banks sleep together. They may enter STANDBY while
 at least one miss is waiting for its data from the mesh and both activity
 inputs have been low for QUIET_CYCLES consecutive cycles. They must be woken
-while any of the following holds: the oldest miss that waits for data has
-been outstanding for MISS_LATENCY minus WAKE_DELAY cycles or more, fill data
+while any of the following holds: a miss that waits for data has been
+outstanding for MISS_LATENCY minus WAKE_DELAY cycles or more, taken when it
+was allocated (at once when MISS_LATENCY is at most WAKE_DELAY), fill data
 waits in the fill buffer, or the delayed-access buffer holds 24 entries or
-more. Banks also wake when no miss waits for data any more.
+more. Banks also wake when no miss waits for data any more. Activity alone
+does not wake them.
 
 In mode 2 (standby) each bank is handled alone. A bank may enter STANDBY once
-it has had no access for AWAKE_WINDOW cycles. It must be woken while a parked
+it has had no access for AWAKE_WINDOW cycles. With its last access accepted
+at edge 0, a request accepted at edge AWAKE_WINDOW + 2 still finds the bank
+AWAKE, and one accepted at edge AWAKE_WINDOW + 3 finds it in STANDBY unless
+its pipeline is still busy then. It must be woken while a parked
 request or a fill for it waits. In the early-wake revision (REVISION 1) it
 must also be woken while a miss whose line maps to it has waited for its data
 for MISS_LATENCY minus WAKE_DELAY cycles or more, which is the age that mode 1
-uses for the oldest miss. A fill that returns within MISS_LATENCY cycles then
+uses for each miss. A fill that returns within MISS_LATENCY cycles then
 finds its bank AWAKE. In the base and ECO revisions such a fill wakes the bank
 on arrival and waits WAKE_DELAY cycles before it is written, holding its fill
 buffer entry and the core's response.
@@ -369,10 +376,12 @@ restarts the quiet count and the awake window. A bank enters STANDBY only in
 a cycle in which its pipeline is empty and no request, replay or fill for it
 is at the arbiter. A write to MODE wakes every bank and clears the quiet
 count, the awake windows and the miss ages before the new mode applies. A
-new MISS_LATENCY or WAKE_DELAY applies to misses allocated after the write.
-In mode 2 every parked request for a bank wakes it, also one that still
-waits for a fill. A request parked because its bank is not AWAKE wakes the
-bank no later than the cycle after it is parked.
+bank that is WAKING when MODE is written keeps its count. A new MISS_LATENCY
+or WAKE_DELAY applies to misses allocated after the write. A new WAKE_DELAY
+applies from the next wake, and a new QUIET_CYCLES or AWAKE_WINDOW at once to
+the counts under way. In mode 2 every parked request for a bank wakes it,
+also one that still waits for a fill. In mode 2 a request parked because its
+bank is not AWAKE wakes the bank no later than the cycle after it is parked.
 
 5 Resets
 ========
@@ -428,7 +437,8 @@ therefore set by the longest round trip through the mesh, not by the slice.
 asserted. A request in flight is dropped: the core domain sees the request
 fall and drops its acknowledge. A write in flight may or may not have taken
 effect, and every other register keeps its value. Cache traffic is not
-affected.
+affected. A request that is still high when ``reg_rst_n`` is released is
+taken as a new request.
 
 6 Ordering rules
 ================
@@ -453,8 +463,10 @@ Read of a line whose miss is outstanding    Parked until the fill has written
                                             the bank, then served as a hit.
 A request and a fill of one line            The request is served after the
                                             fill, as a hit.
-A read or write-back and a bank entering    The request is parked, and the
-STANDBY in the same cycle                   bank is woken to serve it.
+A read or write-back and a bank entering    The request is parked. In mode 2
+STANDBY in the same cycle                   the bank is woken to serve it,
+                                            and in mode 1 the request waits
+                                            for the banks' next wake.
 A register write during traffic             Takes effect between two cycles.
                                             Requests are never lost. A MODE
                                             write wakes every bank first.
@@ -580,8 +592,8 @@ corrects, and its request is then replayed again each time.
   cycles later, a write or fill no sooner than four.
 - Two requests to one set are at least four cycles apart.
 - ``standby`` rises only while ``idle`` is high and no request is issued to
-  the bank. A request is issued only while ``standby`` is low and the bank
-  has been AWAKE for WAKE_DELAY cycles.
+  the bank. A request is issued only while ``standby`` is low, and not
+  before ``standby`` has been low for WAKE_DELAY cycles.
 - A tag correction is written at edge 5 of the request that met the error.
   A request issued two cycles after it meets the write and returns
   ``rsl_replay`` too.

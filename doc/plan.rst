@@ -184,10 +184,12 @@ banks, which meets the limit with no margin. A bank can start a read every
 two cycles, because beat 0 and beat 1 use different data macros.
 
 The arbiter issues one request a cycle at edge T and decides it in the cycle
-before. A fill goes first, then a DAB replay, then a new request, and a new
-request waits while a replay for its bank is pending. Each candidate is
-compared with the requests issued in the five cycles before it (stages 0 to
-4) as below.
+before. A fill goes first, then a DAB replay, then a new request. A replay
+or a new request waits while a fill candidate is pending, and a new request
+also waits while a replay for its bank is pending. The fill and replay
+candidates each stay at the arbiter until they issue, so a stream of later
+requests cannot keep them out. Each candidate is compared with the requests
+issued in the five cycles before it (stages 0 to 4) as below.
 
 ================  ======  ===========================  =========  ==========
 Check             Stages  Compared                     New        Replay or
@@ -280,11 +282,15 @@ will claim.
 
 A read that misses allocates an MSHR when its result is handled, at stage 4.
 The MSHR match is made again at that point, so two misses to one line cannot
-both allocate. A read that finds its line already allocated, or all MSHRs
-busy, is parked. An MSHR sends its mesh read request when it holds a request
+both allocate. A read that finds its line already allocated, or no MSHR free
+for it, is parked. Free MSHRs are kept for reads that wait for one. Each
+such read takes a ticket when it parks, they replay in ticket order as the
+free MSHRs allow, and a later read miss parks behind them, so a freed MSHR
+goes to the read that has waited longest. An MSHR sends its mesh read request when it holds a request
 credit. The fill data arrive on the mesh data-in channel, tagged with the
 MSHR index, and are written into the fill buffer row {MSHR index, beat}.
-When both beats are in, the arbiter issues a fill. Its first issue also
+When both beats are in, the arbiter issues a fill, and the MSHRs offer
+their fills round robin. Its first issue also
 answers the waiting core read from the fill buffer. The fill buffer's read
 data are registered before they drive the write bus. A failed mesh read is
 answered with ``core_rsp_err`` on both beats through the same response
@@ -313,8 +319,9 @@ wait behind parked requests. A request that is replayed or parked when its
 result is handled keeps its place ahead of every later request to its line
 (F1a and F1b in the Calvert-L2C design review). A false key match (the same
 A[15:0] for two lines) only orders two unrelated requests. A replay takes two
-cycles. The first picks an eligible entry round robin and reads its header,
-and the second decides its issue.
+cycles. The first picks an eligible entry round robin, a read that waits for
+an MSHR only when its ticket is the oldest, and reads its header. The second
+decides its issue.
 
 The slice sends all mesh requests in one order on one channel, and the mesh
 is assumed to deliver a slice's requests to one address in that order. A
@@ -377,7 +384,7 @@ parentheses where a mode follows one of its algorithms.
 Mode          Sleep condition                   Wake condition
 ============  ================================  ==============================
 0 off         none                              always awake (reset mode)
-1 idle-time   a miss waits for its data and     the oldest waiting miss is
+1 idle-time   a miss waits for its data and     a waiting miss is
               both activity inputs have been    MISS_LATENCY minus WAKE_DELAY
               low for QUIET_CYCLES (K on        cycles old (WAKE_DELAY is M
               slide 15), all banks together     on slide 15), fill data
@@ -399,8 +406,9 @@ request, replay or fill for it is at the arbiter (DR-1, DR-2). The
 issue-or-park decision and the sleep-state update are made in the same
 cycle, in ``l2c_arbiter`` with ``l2c_sleep_ctrl``.
 
-A request parked because its bank is not AWAKE wakes the bank no later than
-the cycle after it is parked (F3 in the Calvert-L2C design review). In
+In mode 2 a request parked because its bank is not AWAKE wakes the bank no
+later than the cycle after it is parked (F3 in the Calvert-L2C design
+review). In
 mode 1 a bank that is busy, or has a request, replay or fill for it at the
 arbiter, holds all four banks awake. Without this, a bank that slept again
 would strand the replays parked for it once the DAB count had dropped below
@@ -433,7 +441,7 @@ the bank and waits WAKE_DELAY cycles before it is written. During that time
 it holds its fill buffer entry and the core's response. The early-wake
 revision (REVISION 1) wakes a bank in mode 2 also while a miss whose line
 maps to that bank has waited for its data for MISS_LATENCY minus WAKE_DELAY
-cycles or more. This is the per-bank form of mode 1's wake on the oldest
+cycles or more. This is the per-bank form of mode 1's wake on an aged
 miss, from the same MSHR ages, so a fill that returns within MISS_LATENCY
 finds its bank AWAKE. Every other rule of both modes stays as it is.
 
