@@ -55,6 +55,9 @@ module l2c_tb_mesh
   int fail_reads [line_addr_t];
   int held_response_id     = -1;
   longint held_until       = 0;
+  // A read requested while hold_reads is set is answered only after
+  // release_read names its line
+  bit hold_reads           = 1'b0;
 
   // ------------------------------------------------------------------------
   // State
@@ -69,6 +72,7 @@ module l2c_tb_mesh
     bit         failed;
     logic [1:0] sent;
     bit         beat1_first;
+    bit         held;
   } mesh_read_t;
 
   typedef struct {
@@ -109,11 +113,15 @@ module l2c_tb_mesh
   int              dout_err_beats = 0;
   line_addr_t      writeback_log [$];
   line_addr_t      read_log [$];
+  longint          read_cycle_log [$];
   int              last_read_id = -1;
   longint          last_read_cycle = 0;
 
   // Cycle in which the slice samples the first data-in beat of a line's fill
   longint          fill_arrival [line_addr_t];
+  // Cycle in which it samples the last one, or the failed read response
+  longint          fill_complete [line_addr_t];
+  longint          fail_arrival [line_addr_t];
 
   // ------------------------------------------------------------------------
   // Requests from before a reset
@@ -147,7 +155,7 @@ module l2c_tb_mesh
         stale_read_t entry;
         entry.id     = 5'(i);
         entry.addr   = read_table[i].addr;
-        entry.due    = read_table[i].due;
+        entry.due    = read_table[i].held ? cycle + 1 : read_table[i].due;
         entry.failed = read_table[i].failed;
         entry.sent   = read_table[i].sent;
         stale_reads.push_back(entry);
@@ -201,6 +209,19 @@ module l2c_tb_mesh
     dout_credits_held = 0;
   endfunction
 
+  // A held read of the line is answered delay cycles from now, or as soon
+  // after as credits allow. Returns 0 when no held read of the line is open.
+  function automatic bit release_read(input line_addr_t addr, input int delay);
+    for (int i = 0; i < 32; i++) begin
+      if (read_table[i].busy && read_table[i].held && read_table[i].addr == addr) begin
+        read_table[i].held = 1'b0;
+        read_table[i].due  = cycle + longint'(delay);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     mesh_req_credit  = 1'b0;
     mesh_dout_credit = 1'b0;
@@ -228,6 +249,7 @@ module l2c_tb_mesh
     if (mesh_req_op == 1'b0) begin
       read_requests++;
       read_log.push_back(mesh_req_addr);
+      read_cycle_log.push_back(cycle);
       last_read_id    = id;
       last_read_cycle = cycle;
       if (read_table[id].busy) begin
@@ -245,6 +267,7 @@ module l2c_tb_mesh
       read_table[id].sent        = 2'b00;
       read_table[id].beat1_first = swap_beats_allowed && random_below(2) == 1;
       read_table[id].failed      = 1'b0;
+      read_table[id].held        = hold_reads;
       if (fail_reads.exists(mesh_req_addr) && fail_reads[mesh_req_addr] > 0) begin
         fail_reads[mesh_req_addr] = fail_reads[mesh_req_addr] - 1;
         read_table[id].failed = 1'b1;
@@ -509,7 +532,7 @@ module l2c_tb_mesh
         if (pick < 0) begin
           for (int i = 0; i < 32; i++) begin
             if (pick < 0 && read_table[i].busy && read_table[i].failed && read_table[i].captured
-                && read_table[i].due <= cycle) begin
+                && !read_table[i].held && read_table[i].due <= cycle) begin
               mesh_response_t response;
               response.op   = 1'b0;
               response.id   = 5'(i);
@@ -517,6 +540,7 @@ module l2c_tb_mesh
               response.due  = cycle;
               response.addr = read_table[i].addr;
               read_table[i].busy = 1'b0;
+              fail_arrival[read_table[i].addr] = cycle + 1;
               add_fail_budget(read_table[i].addr);
               responses.push_front(response);
               pick = 0;
@@ -543,7 +567,7 @@ module l2c_tb_mesh
         candidates.delete();
         for (int i = 0; i < 32; i++) begin
           if (read_table[i].busy && !read_table[i].failed && read_table[i].captured
-              && read_table[i].due <= cycle) begin
+              && !read_table[i].held && read_table[i].due <= cycle) begin
             candidates.push_back(i);
           end
         end
@@ -569,6 +593,7 @@ module l2c_tb_mesh
           read_table[id].sent[beat[0]] = 1'b1;
           if (read_table[id].sent == 2'b11) begin
             read_table[id].busy = 1'b0;
+            fill_complete[read_table[id].addr] = cycle + 1;
           end
           din_credits--;
         end
