@@ -3773,6 +3773,413 @@ module calvert_l2c_tb;
   endtask
 
   // ==========================================================================
+  // Runs: fill_priority, mshr_wait_order, fill_rotation and replay_priority
+  // ==========================================================================
+
+  // Legal traffic must not hold a fill, a replay or a parked miss back for
+  // as long as it lasts (plan, Sections 3.1 and 4). Each sequence offers a
+  // stream that lasts well beyond its limit, so an answer held back until
+  // the stream ends fails it.
+
+  // Beat 0 of the last answer to a line, -1 if none
+  function automatic longint answer_cycle(input line_addr_t addr);
+    for (int i = core.completions.size() - 1; i >= 0; i--) begin
+      if (core.completions[i].addr == addr) begin
+        return core.completions[i].beat0_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_mesh_reads(input int count, input string what);
+    int waited;
+    waited = 0;
+    while (mesh.read_requests < count && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mesh.read_requests < count) begin
+      fail($sformatf("%s: %0d mesh reads missing after 400 cycles", what, count - mesh.read_requests));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // fill_priority
+  // ------------------------------------------------------------------------
+
+  localparam int FILL_PRIORITY_LIMIT = 40;
+
+  // X misses in bank 3 with its mesh read held. Reads of resident lines
+  // follow, spacing cycles apart (1 is back to back), for about 320 cycles,
+  // and 40 cycles after the first is accepted the mesh returns X's data, or
+  // a failed response.
+  task automatic fill_priority_case(input int k, input int spacing, input bit failed, ref line_addr_t hot [$]);
+    line_addr_t x;
+    string      what;
+    string      event_name;
+    int         count;
+    int         started;
+    int         waited;
+    longint     arrival;
+    longint     answer;
+    longint     last_accept;
+
+    x          = make_addr(3, 40 + k, 32'h5100 + k);
+    event_name = failed ? string'("failed response") : string'("second data beat");
+    what       = $sformatf("fill_priority: %s of X, reads %s",
+                           failed ? string'("failed mesh read") : string'("fill"),
+                           spacing == 1 ? string'("back to back") : $sformatf("%0d cycles apart", spacing));
+    mesh.hold_reads = 1'b1;
+    if (failed) begin
+      mesh.fail_reads[x] = 1;
+    end
+    started = mesh.read_requests;
+    core.read(x, failed ? POLICY_MESH_FAIL : POLICY_CLEAN);
+    wait_mesh_reads(started + 1, what);
+    mesh.hold_reads = 1'b0;
+
+    count   = 320 / (spacing < 2 ? 2 : spacing);
+    started = core.reads_accepted;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          if (i != 0 && spacing > 1) begin
+            core.pause(spacing - 1);
+          end
+          core.read(hot[i % hot.size()]);
+        end
+        core.wait_accepted();
+        last_accept = cycle;
+      end
+      begin
+        waited = 0;
+        while (core.reads_accepted == started && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        cycles(40);
+        if (!mesh.release_read(x, 0)) begin
+          fail($sformatf("%s: no held mesh read of X", what));
+        end
+      end
+    join
+    core.drain();
+
+    arrival = failed ? (mesh.fail_arrival.exists(x) ? mesh.fail_arrival[x] : -1)
+                     : (mesh.fill_complete.exists(x) ? mesh.fill_complete[x] : -1);
+    answer  = answer_cycle(x);
+    $display("%s: answered %0d cycles after the %s", what, answer - arrival, event_name);
+    if (arrival < 0 || answer < 0) begin
+      fail($sformatf("%s: no %s or no answer seen", what, event_name));
+    end
+    else if (answer - arrival > FILL_PRIORITY_LIMIT) begin
+      fail($sformatf("%s: answered %0d cycles after the %s, limit %0d", what, answer - arrival, event_name,
+                     FILL_PRIORITY_LIMIT));
+    end
+    if (last_accept < arrival + FILL_PRIORITY_LIMIT + 40) begin
+      fail($sformatf("%s: the stream ended %0d cycles after the %s, too early for the check", what,
+                     last_accept - arrival, event_name));
+    end
+  endtask
+
+  // Plan, Section 3.1: a fill goes first, then a DAB replay, then a new
+  // request. Plan, Section 4: a failed mesh read is answered through the same
+  // response cycles.
+  task automatic test_fill_priority();
+    line_addr_t hot [$];
+
+    act_mode = ACT_RANDOM;
+    for (int i = 0; i < 64; i++) begin
+      hot.push_back(hot_line(i, 16, 32'h5000));
+      core.writeback(hot[i], random_line());
+    end
+    core.wait_accepted();
+    settle();
+    reg_write(REG_MESH_ERRORS, 0);
+    fill_priority_case(0, 1, 1'b0, hot);
+    fill_priority_case(1, 1, 1'b1, hot);
+    fill_priority_case(2, 2, 1'b0, hot);
+    fill_priority_case(3, 3, 1'b1, hot);
+    fill_priority_case(4, 4, 1'b0, hot);
+    reg_expect(REG_MESH_ERRORS, 32'h2, "fill_priority: two failed mesh reads");
+    reg_write(REG_MESH_ERRORS, 0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // mshr_wait_order
+  // ------------------------------------------------------------------------
+
+  // Mesh reads of later reads that may leave before R's: one new read issued
+  // before R's replay could be at each of the first two MSHRs that free, and
+  // a round-robin pick may serve the two or so reads parked beside R first
+  localparam int MSHR_WAIT_MARGIN = 4;
+
+  // Every MSHR holds a read whose mesh read is held, and R is parked. A
+  // stream of misses follows, one every 6 to 8 cycles, answered 600 cycles
+  // after their requests, while the held reads are answered one every 12
+  // cycles from the stream's start.
+  task automatic mshr_wait_round(input int round, input int count);
+    line_addr_t held [$];
+    line_addr_t r;
+    string      what;
+    int         sent;
+    int         log_from;
+    int         r_index;
+    longint     first_free;
+
+    what = $sformatf("mshr_wait_order round %0d", round);
+    set_read_latency(600, 600);
+    mesh.hold_reads = 1'b1;
+    sent = mesh.read_requests;
+    for (int i = 0; i < mshr_entries; i++) begin
+      held.push_back(make_addr(i % 4, 16 + i / 4, 32'h5200 + round));
+      core.read(held[i]);
+    end
+    wait_mesh_reads(sent + mshr_entries, what);
+    mesh.hold_reads = 1'b0;
+    cycles(10);
+    r = make_addr(1, 60, 32'h5210 + round);
+    core.read(r);
+    core.wait_accepted(100);
+    cycles(10);
+    log_from = mesh.read_log.size();
+
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          core.pause(int'(random_range(5, 7)));
+          core.read(make_addr(i % 4, 24 + (i / 4) % 32, 32'h5220 + 2 * round + i / 128));
+        end
+      end
+      begin
+        foreach (held[i]) begin
+          if (!mesh.release_read(held[i], 0)) begin
+            fail($sformatf("%s: no held mesh read of line %h", what, held[i]));
+          end
+          cycles(12);
+        end
+      end
+    join
+    core.drain();
+
+    // Every mesh read after log_from is R's or one of a read accepted after R
+    r_index = -1;
+    for (int i = log_from; i < mesh.read_log.size(); i++) begin
+      if (mesh.read_log[i] == r && r_index < 0) begin
+        r_index = i;
+      end
+    end
+    first_free = -1;
+    foreach (held[i]) begin
+      if (first_free < 0 || answer_cycle(held[i]) < first_free) begin
+        first_free = answer_cycle(held[i]);
+      end
+    end
+    if (r_index < 0) begin
+      fail($sformatf("%s: no mesh read of R", what));
+    end
+    else begin
+      $display("%s: %0d mesh reads of later reads before R's, which left %0d cycles after the first answer",
+               what, r_index - log_from, mesh.read_cycle_log[r_index] - first_free);
+      if (r_index - log_from > MSHR_WAIT_MARGIN) begin
+        fail($sformatf("%s: %0d mesh reads of reads accepted after R left before R's, limit %0d", what,
+                       r_index - log_from, MSHR_WAIT_MARGIN));
+      end
+    end
+    set_read_latency(20, 60);
+  endtask
+
+  // Plan, Section 3.1: a DAB replay goes before a new request. Plan,
+  // Section 4: a read that finds all MSHRs busy is parked.
+  task automatic test_mshr_wait_order();
+    act_mode = ACT_RANDOM;
+    mshr_wait_round(0, 40);
+    mshr_wait_round(1, 40);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // fill_rotation
+  // ------------------------------------------------------------------------
+
+  // R takes the last MSHR while the other misses' mesh reads are held. All
+  // are answered at once, then a stream of misses follows, one every 6 to 8
+  // cycles, answered latency cycles after their requests.
+  task automatic fill_rotation_round(input int round, input int latency, input int count);
+    line_addr_t held [$];
+    line_addr_t r;
+    string      what;
+    int         sent;
+    int         r_mshr;
+    int         others;
+    int         after;
+    int         limit;
+    longint     arrival;
+    longint     answer;
+
+    what = $sformatf("fill_rotation round %0d (data %0d cycles after each request)", round, latency);
+    mesh.hold_reads = 1'b1;
+    sent = mesh.read_requests;
+    for (int i = 0; i < mshr_entries - 1; i++) begin
+      held.push_back(make_addr(i % 4, 16 + i / 4, 32'h5300 + round));
+      core.read(held[i]);
+    end
+    wait_mesh_reads(sent + mshr_entries - 1, what);
+    r = make_addr(2, 60, 32'h5310 + round);
+    core.read(r);
+    wait_mesh_reads(sent + mshr_entries, what);
+    r_mshr = mesh.last_read_id;
+    held.push_back(r);
+    mesh.hold_reads = 1'b0;
+    cycles(10);
+    set_read_latency(latency, latency);
+    core.completions.delete();
+    foreach (held[i]) begin
+      if (!mesh.release_read(held[i], 0)) begin
+        fail($sformatf("%s: no held mesh read of line %h", what, held[i]));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      core.pause(int'(random_range(5, 7)));
+      core.read(make_addr(i % 4, 24 + (i / 4) % 32, 32'h5320 + 2 * round + i / 128));
+    end
+    core.drain();
+
+    // Answers of other misses after both of R's beats are in. Up to three
+    // fills issued before R's data were complete may still answer after.
+    limit   = mshr_entries - 1 + 3;
+    arrival = mesh.fill_complete.exists(r) ? mesh.fill_complete[r] : -1;
+    answer  = answer_cycle(r);
+    others  = 0;
+    after   = 0;
+    foreach (core.completions[i]) begin
+      if (core.completions[i].addr != r && core.completions[i].beat0_cycle > arrival) begin
+        after++;
+        if (core.completions[i].beat0_cycle < answer) begin
+          others++;
+        end
+      end
+    end
+    $display("%s: R in MSHR %0d answered %0d cycles after its data, after %0d other answers", what, r_mshr,
+             answer - arrival, others);
+    if (arrival < 0 || answer < 0) begin
+      fail($sformatf("%s: no fill or no answer of R", what));
+    end
+    else if (others > limit) begin
+      fail($sformatf("%s: %0d other misses answered between R's data and R's answer, limit %0d", what, others,
+                     limit));
+    end
+    if (after <= limit) begin
+      fail($sformatf("%s: only %0d other answers after R's data, too few for the check", what, after));
+    end
+    set_read_latency(20, 60);
+  endtask
+
+  // Plan, Section 4: when both beats are in, the arbiter issues a fill.
+  // Plan, Section 3.1: fills go first.
+  task automatic test_fill_rotation();
+    act_mode = ACT_RANDOM;
+    fill_rotation_round(0, 0, 60);
+    fill_rotation_round(1, 20, 60);
+    fill_rotation_round(2, 60, 60);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // replay_priority
+  // ------------------------------------------------------------------------
+
+  localparam int REPLAY_PRIORITY_LIMIT = 100;
+  localparam int REPLAY_PARKED [4] = '{1, 3, 4, 6};
+
+  // Mode 2, AWAKE_WINDOW 4: parked reads of bank 3, which is in STANDBY,
+  // then a stream of back-to-back reads to bank 3 or bank 0
+  task automatic replay_priority_case(input int delay, input int parked, input int bank,
+                                      ref line_addr_t park [$], ref line_addr_t stream [$]);
+    logic [31:0] value;
+    string       what;
+    int          count;
+    int          worst;
+    longint      first_accept;
+    longint      last_accept;
+
+    what = $sformatf("replay_priority: WAKE_DELAY %0d, %0d parked reads, stream to bank %0d", delay, parked, bank);
+    cycles(20);
+    reg_read(REG_BANK_STATE, value);
+    if (bank_state(value, 3) != STATE_STANDBY) begin
+      fail($sformatf("%s: BANK_STATE %h, bank 3 not in STANDBY", what, value));
+    end
+    core.completions.delete();
+    count = 120;
+    for (int j = 0; j < parked; j++) begin
+      core.read(park[j]);
+    end
+    for (int i = 0; i < count; i++) begin
+      core.read(stream[(bank == 3 ? 0 : 16) + i % 16]);
+    end
+    core.wait_accepted();
+    last_accept = cycle;
+    core.drain();
+
+    worst = 0;
+    first_accept = -1;
+    foreach (core.completions[i]) begin
+      if (core.completions[i].addr inside {park}) begin
+        int taken;
+        taken = int'(core.completions[i].beat0_cycle - core.completions[i].accept_cycle);
+        if (taken > worst) begin
+          worst = taken;
+        end
+        if (first_accept < 0 || core.completions[i].accept_cycle < first_accept) begin
+          first_accept = core.completions[i].accept_cycle;
+        end
+      end
+    end
+    $display("%s: slowest parked read answered after %0d cycles", what, worst);
+    if (worst > REPLAY_PRIORITY_LIMIT) begin
+      fail($sformatf("%s: a parked read answered %0d cycles after acceptance, limit %0d", what, worst,
+                     REPLAY_PRIORITY_LIMIT));
+    end
+    if (last_accept < first_accept + REPLAY_PRIORITY_LIMIT + 40) begin
+      fail($sformatf("%s: the stream ended %0d cycles after the first parked read, too early for the check",
+                     what, last_accept - first_accept));
+    end
+  endtask
+
+  // Plan, Section 3.1: a fill goes first, then a DAB replay, then a new
+  // request, and a new request waits while a replay for its bank is pending
+  task automatic test_replay_priority();
+    line_addr_t park [$];
+    line_addr_t stream [$];
+
+    act_mode = ACT_RANDOM;
+    for (int i = 0; i < 6; i++) begin
+      park.push_back(make_addr(3, 40 + i, 32'h5400));
+      core.writeback(park[i], random_line());
+    end
+    for (int i = 0; i < 16; i++) begin
+      stream.push_back(make_addr(3, i, 32'h5401));
+      core.writeback(stream[i], random_line());
+    end
+    for (int i = 0; i < 16; i++) begin
+      stream.push_back(make_addr(0, i, 32'h5401));
+      core.writeback(stream[16 + i], random_line());
+    end
+    core.wait_accepted();
+    settle();
+    reg_write(REG_AWAKE_WINDOW, 4);
+    reg_write(REG_MODE, 2);
+    for (int delay = 1; delay <= 4; delay++) begin
+      reg_write(REG_WAKE_DELAY, delay);
+      foreach (REPLAY_PARKED[j]) begin
+        replay_priority_case(delay, REPLAY_PARKED[j], 3, park, stream);
+        replay_priority_case(delay, REPLAY_PARKED[j], 0, park, stream);
+      end
+    end
+    reg_write(REG_MODE, 0);
+    reg_write(REG_AWAKE_WINDOW, 16);
+    reg_write(REG_WAKE_DELAY, 2);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3791,6 +4198,9 @@ module calvert_l2c_tb;
         sequences.push_back("miss");
         sequences.push_back("line_race");
         sequences.push_back("successor_wait");
+        sequences.push_back("fill_priority");
+        sequences.push_back("mshr_wait_order");
+        sequences.push_back("fill_rotation");
       end
       "credits": begin
         sequences.push_back("credits");
@@ -3803,6 +4213,7 @@ module calvert_l2c_tb;
       "sleep_standby": begin
         sequences.push_back("sleep_standby");
         sequences.push_back("early_wake");
+        sequences.push_back("replay_priority");
       end
       "errors": begin
         sequences.push_back("errors");
@@ -3820,7 +4231,8 @@ module calvert_l2c_tb;
       end
       "workload", "latency", "early_wake", "registers", "reset_reg", "random", "power_up", "line_race",
       "tag_replay", "reset_mesh", "mesh_fail", "tag_double", "successor_wait", "buffer_edge",
-      "mshr_alone", "replayed_fill", "plru_clear", "data_double": begin
+      "mshr_alone", "replayed_fill", "plru_clear", "data_double", "fill_priority", "mshr_wait_order",
+      "fill_rotation", "replay_priority": begin
         sequences.push_back(name);
       end
       default: begin
@@ -3829,7 +4241,8 @@ module calvert_l2c_tb;
     case (name)
       "workload":   watchdog_cycles = 40000;
       "latency":    watchdog_cycles = 8000;
-      "miss":       watchdog_cycles = 160000;
+      "miss":       watchdog_cycles = 180000;
+      "sleep_standby": watchdog_cycles = 80000;
       "reset_core": watchdog_cycles = 80000;
       default:      watchdog_cycles = 60000;
     endcase
@@ -3853,6 +4266,7 @@ module calvert_l2c_tb;
     mesh.credit_delay_min     = 1;
     mesh.credit_delay_max     = 4;
     mesh.held_response_id     = -1;
+    mesh.hold_reads           = 1'b0;
     core.bubble_percent       = 0;
   endtask
 
@@ -4100,6 +4514,46 @@ module calvert_l2c_tb;
       @(sequence_count);
       if (sequence_now == "data_double") begin
         test_data_double();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "fill_priority") begin
+        test_fill_priority();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "mshr_wait_order") begin
+        test_mshr_wait_order();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "fill_rotation") begin
+        test_fill_rotation();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "replay_priority") begin
+        test_replay_priority();
         sequence_busy = 1'b0;
       end
     end
