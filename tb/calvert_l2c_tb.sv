@@ -3926,6 +3926,7 @@ module calvert_l2c_tb;
     int         log_from;
     int         r_index;
     longint     first_free;
+    longint     last_accept;
 
     what = $sformatf("mshr_wait_order round %0d", round);
     set_read_latency(600, 600);
@@ -3950,6 +3951,8 @@ module calvert_l2c_tb;
           core.pause(int'(random_range(5, 7)));
           core.read(make_addr(i % 4, 24 + (i / 4) % 32, 32'h5220 + 2 * round + i / 128));
         end
+        core.wait_accepted();
+        last_accept = cycle;
       end
       begin
         foreach (held[i]) begin
@@ -3984,6 +3987,12 @@ module calvert_l2c_tb;
       if (r_index - log_from > MSHR_WAIT_MARGIN) begin
         fail($sformatf("%s: %0d mesh reads of reads accepted after R left before R's, limit %0d", what,
                        r_index - log_from, MSHR_WAIT_MARGIN));
+      end
+
+      // A pass counts only if misses were still offered when R's mesh read left
+      else if (last_accept <= mesh.read_cycle_log[r_index]) begin
+        fail($sformatf("%s: the stream ended %0d cycles before R's mesh read, too early for the check", what,
+                       mesh.read_cycle_log[r_index] - last_accept));
       end
     end
     set_read_latency(20, 60);
