@@ -3909,10 +3909,8 @@ module calvert_l2c_tb;
   // mshr_wait_order
   // ------------------------------------------------------------------------
 
-  // Mesh reads of later reads that may leave before R's: one new read issued
-  // before R's replay could be at each of the first two MSHRs that free, and
-  // a round-robin pick may serve the two or so reads parked beside R first
-  localparam int MSHR_WAIT_MARGIN = 4;
+  // Mesh reads of later reads that may leave before R's
+  localparam int MSHR_WAIT_MARGIN = 0;
 
   // Every MSHR holds a read whose mesh read is held, and R is parked. A
   // stream of misses follows, one every 6 to 8 cycles, answered 600 cycles
