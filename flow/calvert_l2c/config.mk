@@ -102,6 +102,7 @@ export SRAM_HOLD_MARGIN      = 20
 # own margins and barred cells, so the hook gets copies of them. It aims
 # 10 ps past zero, since sign-off read 7 ps less setup slack than the
 # flow's own extraction (top-signoff-1).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/calvert_l2c/grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/calvert_l2c/route_post.tcl
 export ROUTE_REPAIR_TCL     = $(FLOW_ROOT)/tools/route_repair.tcl
 export ROUTE_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
