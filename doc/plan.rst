@@ -724,6 +724,13 @@ the cells' pins, the least height is 64.1 um (238 rows). The global routes
 of top-grt-2 agree with this, ending 4,740 tracks over the derated capacity
 at 240 rows and 446 at 280, and none over the real tracks.
 
+Global routing derates the stretch below the SRAM columns by 10% only
+(``flow/calvert_l2c/grt_pre.tcl``). After the repair of the global route
+more nets cross there than the table counts. In top-grt-8, 1,881 nets had to
+cross below the column of fill-buffer SRAMs 0 and 1, where the router counted
+1,584 tracks at 25%, and the route failed. Detailed routing uses all 2,112
+tracks of that cut, and top-route-8 ended with no router marker.
+
 The strip's utilization is low, because its height is set by the wires. In
 the floorplan of top-route-7 the synthesized cells take 3,618 um2 and the
 SRAMs 2,077 um2 of the 75.6 um strip's 69,466 um2, 8.2%. The first top
