@@ -56,8 +56,22 @@ puts "eco: [llength $changed] instances added or resized, [llength $moved] moved
 
 global_route -end_incremental
 set layers [split $::env(ECO_LAYERS) -]
-detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt \
-  -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
+
+# A call of the detailed router can stop with a few markers left, and a
+# further call goes on from its wires, so it is called again while its
+# report lists any
+set drc_report $::env(ECO_REPORTS)/route_drc.rpt
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
+  if {[file size $drc_report] == 0} {
+    break
+  }
+  puts "eco: detailed routing call $call left markers"
+}
+if {[file size $drc_report] != 0} {
+  error "eco: detailed routing left markers after three calls, see $drc_report"
+}
 
 # Fill and supplies
 filler_placement $::env(ECO_FILL_CELLS)
