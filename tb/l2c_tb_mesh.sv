@@ -114,6 +114,7 @@ module l2c_tb_mesh
   line_addr_t      writeback_log [$];
   line_addr_t      read_log [$];
   longint          read_cycle_log [$];
+  int              read_id_log [$];
   int              last_read_id = -1;
   longint          last_read_cycle = 0;
 
@@ -250,6 +251,7 @@ module l2c_tb_mesh
       read_requests++;
       read_log.push_back(mesh_req_addr);
       read_cycle_log.push_back(cycle);
+      read_id_log.push_back(id);
       last_read_id    = id;
       last_read_cycle = cycle;
       if (read_table[id].busy) begin
