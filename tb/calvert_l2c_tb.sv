@@ -1291,6 +1291,109 @@ module calvert_l2c_tb;
   endtask
 
   // ==========================================================================
+  // Run: mshr_send_order
+  // ==========================================================================
+
+  localparam int SEND_ORDER_LIMIT = 300;
+
+  // Four dirty victims spend the slice's request credits, and the mesh stop
+  // keeps their returns, so every MSHR takes a miss and waits to send. Once
+  // the credits return, MSHR 0 sends while every other MSHR still waits.
+  task automatic test_mshr_send_order();
+    line_addr_t  dirty [$];
+    line_addr_t  lines [$];
+    logic [31:0] value;
+    bit          seen [32];
+    string       missing;
+    int          writebacks_before;
+    int          reads_before;
+    int          log_from;
+    int          absent;
+    int          waited;
+    longint      released;
+
+    act_mode = ACT_RANDOM;
+    set_read_latency(20, 60);
+    fill_dirty(0, 60, 32'h5400, dirty);
+    settle();
+
+    // Request credits spent on victims
+    mesh.hold_req_credits = 1'b1;
+    writebacks_before = mesh.writeback_requests;
+    for (int i = 0; i < 4; i++) begin
+      core.writeback(make_addr(0, 60, 32'h5408 + i), random_line());
+    end
+    core.wait_accepted();
+    waited = 0;
+    while (mesh.writeback_requests - writebacks_before < 4 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(10);
+    if (mesh.writeback_requests - writebacks_before != 4 || protocol.req_credits != 0) begin
+      fail($sformatf("mshr_send_order: %0d victims written back, slice holds %0d request credits, expected 4 and 0",
+                     mesh.writeback_requests - writebacks_before, protocol.req_credits));
+    end
+
+    // A miss in every MSHR
+    reads_before = mesh.read_requests;
+    log_from     = mesh.read_log.size();
+    for (int i = 0; i < mshr_entries; i++) begin
+      lines.push_back(make_addr(i % 4, 52 + i / 4, 32'h5410));
+      core.read(lines[i]);
+    end
+    core.wait_accepted();
+    cycles(20);
+    reg_read(REG_OCCUPANCY, value);
+    if (int'(value[5:0]) != mshr_entries || mesh.read_requests != reads_before) begin
+      fail($sformatf("mshr_send_order: OCCUPANCY %h and %0d mesh reads without credits, expected %0d MSHRs and none",
+                     value, mesh.read_requests - reads_before, mshr_entries));
+    end
+
+    // Credits back
+    mesh.release_credits();
+    released = cycle;
+    waited   = 0;
+    while (mesh.read_requests - reads_before < mshr_entries && waited < SEND_ORDER_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // One mesh read for each miss
+    absent = 0;
+    foreach (lines[i]) begin
+      if (count_in(mesh.read_log, lines[i], log_from) != 1) begin
+        absent++;
+      end
+    end
+    for (int i = log_from; i < mesh.read_log.size(); i++) begin
+      seen[mesh.read_id_log[i]] = 1'b1;
+    end
+    missing = "";
+    for (int i = 0; i < mshr_entries; i++) begin
+      if (!seen[i]) begin
+        missing = {missing, $sformatf(" %0d", i)};
+      end
+    end
+    if (mesh.read_log.size() > log_from) begin
+      $display("mshr_send_order: %0d mesh reads, MSHR %0d first, the last %0d cycles after the credits returned",
+               mesh.read_log.size() - log_from, mesh.read_id_log[log_from],
+               mesh.read_cycle_log[mesh.read_log.size() - 1] - released);
+    end
+    if (absent != 0 || mesh.read_log.size() - log_from != mshr_entries) begin
+      fail($sformatf("mshr_send_order: %0d of %0d misses without one mesh read %0d cycles after the credits, none from MSHR%s",
+                     absent, mshr_entries, SEND_ORDER_LIMIT, missing));
+    end
+
+    // A pass counts only if every other MSHR waited through a lower one's send
+    else if (mesh.read_id_log[log_from] != 0) begin
+      fail($sformatf("mshr_send_order: MSHR %0d sent first, so MSHRs below it were not passed, too few for the check",
+                     mesh.read_id_log[log_from]));
+    end
+    core.drain();
+  endtask
+
+  // ==========================================================================
   // Run: sleep_idle
   // ==========================================================================
 
@@ -4212,6 +4315,7 @@ module calvert_l2c_tb;
       "credits": begin
         sequences.push_back("credits");
         sequences.push_back("buffer_edge");
+        sequences.push_back("mshr_send_order");
       end
       "sleep_idle": begin
         sequences.push_back("sleep_idle");
@@ -4239,7 +4343,7 @@ module calvert_l2c_tb;
       "workload", "latency", "early_wake", "registers", "reset_reg", "random", "power_up", "line_race",
       "tag_replay", "reset_mesh", "mesh_fail", "tag_double", "successor_wait", "buffer_edge",
       "mshr_alone", "replayed_fill", "plru_clear", "data_double", "fill_priority", "mshr_wait_order",
-      "fill_rotation", "replay_priority": begin
+      "fill_rotation", "replay_priority", "mshr_send_order": begin
         sequences.push_back(name);
       end
       default: begin
@@ -4481,6 +4585,16 @@ module calvert_l2c_tb;
       @(sequence_count);
       if (sequence_now == "buffer_edge") begin
         test_buffer_edge();
+        sequence_busy = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sequence_count);
+      if (sequence_now == "mshr_send_order") begin
+        test_mshr_send_order();
         sequence_busy = 1'b0;
       end
     end
