@@ -46,6 +46,17 @@ MUTANT_108 = (
     "        end\n",
 )
 
+# Send compare stuck at 1 in the read flag clear of one MSHR
+SEND_COMPARE = "        if (send_valid && send_index == 5'(i)) begin\n"
+
+
+def send_compare_stuck(entry):
+    return (SEND_COMPARE, f"        if (send_valid && ((i == {entry}) || send_index == 5'(i))) begin\n")
+
+
+# Top mutant 28 on MSHR 0
+MUTANT_28_TOP = send_compare_stuck(0)
+
 # Bank proofs, with the macro wrappers read as black boxes
 BANK_FILES = ["l2c_pkg.sv", "l2c_sram_tag.sv", "l2c_sram_data.sv", "l2c_sram_check.sv",
               "l2c_clock_gate.sv", "l2c_secded_encode.sv", "l2c_secded_decode.sv",
@@ -133,6 +144,15 @@ PROOFS = {
                     "",
                 )],
             },
+        },
+    },
+    "mutant_28_top": {
+        "module": "l2c_mshr",
+        "files": ["l2c_pkg.sv", "l2c_mshr.sv"],
+        "cases": {
+            "mutant": {"rtl": [MUTANT_28_TOP]},
+            "entry_1": {"rtl": [send_compare_stuck(1)]},
+            "every_entry": {"rtl": [(SEND_COMPARE, "        if (send_valid) begin\n")]},
         },
     },
     "mutant_7": {
