@@ -23,9 +23,12 @@ module mutant_90
   input  logic [15:0]                cand_key,
   input  logic [LINE_ADDR_BITS-1:0]  cand_addr,
   input  logic [CORE_ID_BITS-1:0]    cand_id,
+  input  logic                       cand_wait,
+  input  logic                       dab_waiting,
   input  logic                       mshr_head_match,
   input  logic [4:0]                 mshr_head_index,
   input  logic                       mshr_alloc_ok,
+  input  logic [5:0]                 mshr_count,
   input  logic                       fill_cand_valid,
   input  logic [4:0]                 fill_cand_index,
   input  logic                       fill_cand_error,
@@ -51,13 +54,13 @@ module mutant_90
   localparam int         STAGES    = 5;
 
   // Both copies
-  l2c_arbiter original (
+  l2c_arbiter #(.MSHR_ENTRIES(24)) original (
     .*,
     .head_take(), .dab_alloc_valid(), .dab_alloc_complete(), .dab_alloc_parked(),
     .dab_alloc_wait(), .dab_alloc_mshr(), .writeback_entry(), .complete_valid(),
     .complete_parked(), .complete_wait(), .complete_mshr(), .data_write_valid(),
     .data_write_row(), .data_read_valid(), .data_read_row(), .replay_issue(),
-    .result_free(), .result_park(), .result_wait_any(), .result_entry(),
+    .result_free(), .result_park(), .result_wait_any(), .result_entry(), .waiter_room(),
     .mshr_alloc_valid(), .mshr_alloc_addr(), .mshr_alloc_id(), .fill_issue_valid(),
     .fill_replay_valid(), .mshr_free_valid(), .mshr_result_index(), .fill_read_valid(),
     .fill_read_row(), .wbus_load(), .wbus_from_fill(), .answer_valid(), .answer_beat(),
@@ -66,13 +69,13 @@ module mutant_90
     .req_valid(), .req_op(), .req_set(), .req_tag(), .req_ctx()
   );
 
-  l2c_arbiter_mutant mutant (
+  l2c_arbiter_mutant #(.MSHR_ENTRIES(24)) mutant (
     .*,
     .head_take(), .dab_alloc_valid(), .dab_alloc_complete(), .dab_alloc_parked(),
     .dab_alloc_wait(), .dab_alloc_mshr(), .writeback_entry(), .complete_valid(),
     .complete_parked(), .complete_wait(), .complete_mshr(), .data_write_valid(),
     .data_write_row(), .data_read_valid(), .data_read_row(), .replay_issue(),
-    .result_free(), .result_park(), .result_wait_any(), .result_entry(),
+    .result_free(), .result_park(), .result_wait_any(), .result_entry(), .waiter_room(),
     .mshr_alloc_valid(), .mshr_alloc_addr(), .mshr_alloc_id(), .fill_issue_valid(),
     .fill_replay_valid(), .mshr_free_valid(), .mshr_result_index(), .fill_read_valid(),
     .fill_read_row(), .wbus_load(), .wbus_from_fill(), .answer_valid(), .answer_beat(),
@@ -128,6 +131,7 @@ module mutant_90
     assert (original.result_park        == mutant.result_park);
     assert (original.result_wait_any    == mutant.result_wait_any);
     assert (original.result_entry       == mutant.result_entry);
+    assert (original.waiter_room        == mutant.waiter_room);
     assert (original.mshr_alloc_valid   == mutant.mshr_alloc_valid);
     assert (original.mshr_alloc_addr    == mutant.mshr_alloc_addr);
     assert (original.mshr_alloc_id      == mutant.mshr_alloc_id);
@@ -181,6 +185,7 @@ module mutant_90
     assert (original.stage_valid      == mutant.stage_valid);
     assert (original.stage_bankop     == mutant.stage_bankop);
     assert (original.stage_answer     == mutant.stage_answer);
+    assert (original.stage_waiter     == mutant.stage_waiter);
     assert (original.rbus_table       == mutant.rbus_table);
     assert (original.resp_table       == mutant.resp_table);
     assert (original.wbus_table       == mutant.wbus_table);
