@@ -23,8 +23,10 @@ HERE = Path(__file__).resolve().parent
 # Each change is an exact text and its replacement, and must match once.
 # Changes go to the compared module's file, or by file name to any file that
 # the proof lists as mutated. Each of those gets a copy whose module name
-# ends in _mutant. The mutant case is proven by k-induction. Every seeded
-# case must fail with a trace from the start state.
+# ends in _mutant. A seeded case may also change a file in both copies, to
+# show a rule of the original that the proof rests on. The mutant case is
+# proven by k-induction. Every seeded case must fail with a trace from the
+# start state.
 
 # Kind compare of the stage 3 write flag stuck at 1
 MUTANT_90 = (
@@ -125,7 +127,9 @@ PROOFS = {
     },
     "mutant_108": {
         "module": "l2c_dab",
-        "files": ["l2c_pkg.sv", "l2c_sram_dab_header.sv", "l2c_sram_dab_data.sv", "l2c_dab.sv"],
+        "files": ["l2c_pkg.sv", "l2c_sram_dab_header.sv", "l2c_sram_dab_data.sv", "l2c_dab.sv",
+                  "l2c_arbiter.sv"],
+        "mutated": ["l2c_dab.sv", "l2c_arbiter.sv"],
         "cases": {
             "mutant": {"rtl": [MUTANT_108]},
             "replay_clear": {"rtl": [(
@@ -137,12 +141,35 @@ PROOFS = {
             )]},
             "no_completion_rule": {
                 "rtl": [MUTANT_108],
+                "harness": [
+                    ("    if (original.complete_valid) begin\n"
+                     "      assume (original.g_dab.u_dab.valid[original.writeback_entry]);\n"
+                     "      assume (!original.g_dab.u_dab.complete[original.writeback_entry]);\n"
+                     "    end\n", ""),
+                    ("  localparam bit LEMMAS = 1'b1;\n", "  localparam bit LEMMAS = 1'b0;\n"),
+                ],
+            },
+            "waiting_compared": {
+                "rtl": [MUTANT_108],
                 "harness": [(
-                    "    if (complete_valid) begin\n"
-                    "      assume (!original.complete[writeback_entry]);\n"
-                    "    end\n",
-                    "",
+                    "    assert (original.head_take          == mutant.head_take);\n",
+                    "    assert (original.head_take          == mutant.head_take);\n"
+                    "    assert (original.dab_waiting        == mutant.dab_waiting);\n",
                 )],
+            },
+            "stage_4_not_exempt": {
+                "rtl": [MUTANT_108],
+                "both": {"l2c_arbiter.sv": [(
+                    "  assign mshr_take     = mshr_alloc_ok & (stage_waiter[4] | ~mshr_reserved);\n",
+                    "  assign mshr_take     = mshr_alloc_ok & ~mshr_reserved;\n",
+                )]},
+            },
+            "stages_not_reserved": {
+                "rtl": [MUTANT_108],
+                "both": {"l2c_arbiter.sv": [(
+                    "  assign mshr_reserved = dab_waiting | (|stage_waiter[STAGES-2:0]);\n",
+                    "  assign mshr_reserved = dab_waiting;\n",
+                )]},
             },
         },
     },
@@ -282,6 +309,10 @@ def prepare_case(proof_name, proof, case, folder, rtl):
     for name in rtl_changes:
         if name not in mutated:
             raise SetupError(f"{name}: changed, but no mutated copy of it is made")
+    both_changes = by_file(case.get("both", []), module_file)
+    for name in both_changes:
+        if name not in proof["files"]:
+            raise SetupError(f"{name}: changed in both copies, but not a file of the proof")
 
     # RTL and the mutated copies
     left_out = 0
@@ -289,7 +320,7 @@ def prepare_case(proof_name, proof, case, folder, rtl):
         source = rtl / name
         if not source.is_file():
             raise SetupError(f"missing {source}")
-        text = source.read_text()
+        text = apply_changes(source.read_text(), both_changes.get(name, []), name)
         if name not in mutated:
             (folder / name).write_text(text)
             continue
