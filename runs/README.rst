@@ -225,6 +225,9 @@ File                           Contents
 ``mutant_proofs_2.rst``        mutant-proofs-2: the proofs of the bank's
                                mutants 7, 11 and 15 added to those of the
                                top, all cases from one call
+``mutant_proofs_3.rst``        mutant-proofs-3: the proofs on the RTL of
+                               52a3498, mutant 108 on the buffer and arbiter
+                               together
 ``spares_trial_1.rst``         Spare groups tried on both routed levels,
                                and the check seen to fail
 ``release_1_1.rst``            Release 1.1: the six configurations from
