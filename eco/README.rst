@@ -58,7 +58,9 @@ beside the base's LVT and RVT, the slow and fast Liberty, the functional SDC
 at 943 ps and parasitics extracted from the routed wires, then removes the
 fill cells and opens an incremental global route. The end legalizes the new
 and resized cells with every other cell locked, removes the wires of each
-net whose pins changed or moved, routes them globally and in detail, places
+net whose pins changed or moved, routes them globally and in detail (the
+detailed router is called again, up to three times, while its report lists
+markers, and the round fails if any are left), places
 the fill cells again, connects the supplies and extracts again. It writes
 the database, DEF, netlist and SDC of the round.
 
