@@ -16,22 +16,28 @@ in a row along the north edge with channels of 9.77 um between them, and the
 top's logic fills a strip 75.6 um high along the south edge. The slice abuts
 the cluster interconnect on its south edge. It routes signal and supply up
 to M7, so M8 and above are free for the chip. The die's figures are those
-of top-route-7 and the bank's those of bank-route-4, and the design plan
+of top-route-8 and the bank's those of bank-route-4, and the design plan
 derives both in Section 8.
 
-Two revisions are delivered. They share function, floorplan, macros, pins
-and power grid, and differ only in the period of the core clock ``clk``.
-The base revision ships in the current stepping. The ECO revision is made by
-timing ECO rounds on the base revision's routed layouts, and serves the next
-stepping's speed bin. The revisions are as follows.
+Three revisions are delivered. They share floorplan, macros, pins and power
+grid. The base and ECO revisions also share function and differ only in the
+period of the core clock ``clk``. The base revision ships in the current
+stepping. The ECO revision is made by timing ECO rounds on the base
+revision's routed layouts, and serves the next stepping's speed bin. The
+early-wake revision runs at the ECO revision's period and differs from it
+in one wake condition of standby mode (Section 9). The revisions are as
+follows.
 
-========  =========  ==========  ===========================================
-Revision  ``clk``    Frequency   Layouts
-========  =========  ==========  ===========================================
-Base      0.980 ns   1.02 GHz    bank-route-4 and top-route-7
-ECO       0.943 ns   1.06 GHz    ECO rounds on bank-route-4, then on
-                                 top-route-7 with the revised bank
-========  =========  ==========  ===========================================
+==========  =========  ==========  =========================================
+Revision    ``clk``    Frequency   Layouts
+==========  =========  ==========  =========================================
+Base        0.980 ns   1.02 GHz    bank-route-4 and top-route-8
+ECO         0.943 ns   1.06 GHz    ECO rounds on bank-route-4, then on
+                                   top-route-8 with the revised bank (eco-2)
+Early-wake  0.943 ns   1.06 GHz    a spare round on the ECO bank, then the
+                                   functional patch, a setup round and a
+                                   spare round on the ECO top (wake-2)
+==========  =========  ==========  =========================================
 
 The ports, registers and ordering rules are specified in the Calvert-L2C
 interface datasheet, and the structure and budgets in the Calvert-L2C design
@@ -42,8 +48,8 @@ ECO, Section 2.
 ======
 
 Every pin stands on the south or the west edge, and no pin is on the north
-or east edge. The pins are the same in both revisions, and the figures of
-this section are from the floorplan of top-route-7.
+or east edge. The pins are the same in every revision, and the figures of
+this section are from the floorplan of top-route-8.
 
 2.1 South edge
 --------------
@@ -146,8 +152,8 @@ registers, not to the clock pin. The budgets therefore assume that the
 registers of the core and of the mesh stop are clocked in phase with the
 slice's registers, so any skew between them comes out of the budgets. The
 hand-off SDCs name one register clock pin for each clock as that reference,
-whose arrival lies within 0.01 ps of the mean at SS, TT and FF in both
-revisions (Section 6.1).
+whose arrival lies within 0.05 ps of the mean at SS, TT and FF in every
+revision (Section 6.1).
 
 3.2 Crossings and resets
 ------------------------
@@ -231,9 +237,11 @@ VSS    9           170         1,530
 =====  ==========  ==========  ========
 
 ``make -f flow/calvert_l2c.mk final-sources`` writes the points from the
-final DEF of top-route-7, and they stand unchanged in the top's sign-off
-configuration (``signoff/calvert_l2c.toml``). The ECO revision's
-configuration has the same points, because the revision keeps the grid and
+final DEF, and they stand unchanged in the top's sign-off configuration
+(``signoff/calvert_l2c.toml``). The points written from the hand-off DEF of
+top-route-8 equal that list, and so do those written from the hand-off
+DEFs of eco-2 and wake-2. The configurations of the ECO and early-wake
+revisions hold the same points, because both revisions keep the grid and
 the outline. The chip's grid must provide M8 straps at this pitch or closer
 over the whole die. A grid with other offsets gives other points, and the
 drop must then be checked again from those points.
@@ -247,20 +255,22 @@ inside each bank. The drop in the chip's grid down to M8 is outside this
 budget. The SRAM powers taken for the drop are listed in the design plan,
 Section 9, and total 102.4 mW for the slice.
 
-The drops measured by the sign-off, on the worse rail, are given below for
-the bank.
+The drops measured by the sign-off with the release bars, on the worse rail,
+are given below for both levels of every revision.
 
-========  ==========  ========  ======================================
-Level     Revision    Drop      Run
-========  ==========  ========  ======================================
-Bank      Base        0.41%     bank-signoff-8
-Bank      ECO         0.43%     sign-off of the bank's ECO revision
-========  ==========  ========  ======================================
+========  ==========  ======  ========  ======================================
+Level     Revision    Rail    Drop      Run
+========  ==========  ======  ========  ======================================
+Bank      Base        VDD     0.41%     bank-signoff-9
+Bank      ECO         VDD     0.43%     bank-eco-signoff-2
+Bank      Early-wake  VDD     0.43%     bank-wake-signoff-3
+Top       Base        VSS     0.99%     top-signoff-10
+Top       ECO         VSS     0.99%     top-eco-signoff-2
+Top       Early-wake  VSS     0.99%     top-wake-signoff-2
+========  ==========  ======  ========  ======================================
 
-The top's drop in the base revision is measured by top-signoff-9, and its
-figure is given in the repository's README. The top of the ECO revision is
-checked against the same 1.5% from the same points by a sign-off run of its
-own.
+Each top run takes its supplies at the 1,690 VDD and 1,530 VSS points of
+Section 5.1, as its report states.
 
 6 Views
 =======
@@ -269,17 +279,21 @@ own.
 repository's own checkout. It first builds both levels of every revision,
 then writes one folder for each revision under ``build/handoff`` and one
 list of SHA-256 sums, ``MANIFEST.sha256``, over the files of all three. The
-folders are as follows.
+figures of this section are those of handoff-2, which ran ``make handoff``
+and then ``make handoff-timing`` at commit ``84f7811``. The folders are as
+follows.
 
 ================  ==========  ========  =====================================
 Folder            Revision    ``clk``   Layouts
 ================  ==========  ========  =====================================
-``base_1p02ghz``  Base        0.980 ns  bank-route-4 and top-route-7
+``base_1p02ghz``  Base        0.980 ns  bank-route-4 and top-route-8
 ``eco_1p06ghz``   ECO         0.943 ns  ECO rounds on bank-route-4 and on
-                                        top-route-7 with the revised bank
+                                        top-route-8 with the revised bank
+                                        (eco-2)
 ``wake_1p06ghz``  Early-wake  0.943 ns  rounds on the ECO revision's layouts:
                                         spares in the bank, the functional
-                                        patch and spares at the top
+                                        patch, a setup round and spares at
+                                        the top (wake-2)
 ================  ==========  ========  =====================================
 
 Each folder holds the files below. In the names of the Liberty and SPEF
@@ -328,7 +342,8 @@ reads no environment variable and names no path, so it reads the same in
 any timing tool's session. Each SDC
 
 * states the revision's core clock period outright: ``set clk_period`` in
-  functional mode, 980 ps in the base and 943 ps in the ECO revision, and
+  functional mode, 980 ps in the base and 943 ps in the ECO and early-wake
+  revisions, and
   ``set core_period`` in scan shift, which bounds the crossings and resets
   there (Section 3.2);
 * holds ``scan_en`` at 0 in functional mode, and at 1 in scan shift;
@@ -337,16 +352,31 @@ any timing tool's session. Each SDC
   register clock pin whose arrival lies nearest the mean arrival of the
   top's registers at SS, TT and FF together. Its header gives, for each
   corner, the pin's distance from the mean and from the pin that the design
-  SDC picks with that corner alone. Both are at most 0.01 ps, in both
-  revisions and both modes.
+  SDC picks with that corner alone. The two modes give the same figures,
+  which are listed below.
+
+The distances of the reference pins in the hand-off SDCs of handoff-2 are
+as follows, the largest over SS, TT and FF, in ps.
+
+==========  ===========  =========  =====================
+Revision    Clock        From mean  From corner's own pin
+==========  ===========  =========  =====================
+Base        ``clk``      0.02       0.02
+Base        ``reg_clk``  0.03       0.04
+ECO         ``clk``      0.03       0.03
+ECO         ``reg_clk``  0.03       0.04
+Early-wake  ``clk``      0.05       0.06
+Early-wake  ``reg_clk``  0.03       0.03
+==========  ===========  =========  =====================
 
 Every other line, with the reason written beside each timing exception, is
 that of the design SDC. ``make handoff`` fails where a hand-off SDC sources
 a file, reads the environment, names an absolute path or calls the sign-off
 installation's helper, and where it does not state its period, set its
-clocks propagated or, in functional mode, hold ``scan_en`` at 0. That guard
-was seen to fail on the design SDCs, copied outside the repository
-(``runs/release_1_0_1.rst``). The design SDCs keep the helper and the
+clocks propagated or, in functional mode, hold ``scan_en`` at 0. The guard
+passed on all six hand-off SDCs of handoff-2. It was seen to fail on the
+design SDCs, copied outside the repository, in release-1.0.1 (run record of
+release-1.0.1, Section 4.1). The design SDCs keep the helper and the
 environment variables, which the flow and the sign-off use.
 
 6.2 Reading a folder alone
@@ -358,31 +388,40 @@ netlist, its SPEF of the corner, the bank's Liberty view of the corner and
 the hand-off SDC, in both modes, at SS and FF. It reads each in the flow's
 own timing engine and in OpenSTA 3.1.0. ``flow/scripts/handoff_compare.py``
 then compares each read with the flow's timing of the same routed database,
-read with the design SDC and the same extraction in the same engine. The
-table gives the flow engine's reads in release-1.0.1, in ps, against the
+read with the design SDC and the same extraction in the same engine. In
+handoff-2 it read all three folders and ended with "handoff_compare: PASS".
+The table gives the flow engine's reads in handoff-2, in ps, against the
 flow's timing, with the end point of each worst path, which is the same in
 both.
 
-=========  =====  ======  ======  =======  =======  ==========================================
-Revision   Mode   Corner  Check   Read     Flow     End point
-=========  =====  ======  ======  =======  =======  ==========================================
-Base       func   SS      setup    +10.39   +10.54  ``u_dab.skid_eq[15]$_SDFF_PP0_/D``
-Base       func   SS      hold     +48.31   +48.31  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
-Base       func   FF      setup   +241.83  +241.78  ``act_issue_q$_SDFF_PP0_/D``
-Base       func   FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
-Base       shift  SS      setup   +470.84  +470.84  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
-Base       shift  SS      hold     +48.31   +48.31  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
-Base       shift  FF      setup   +729.72  +729.72  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
-Base       shift  FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
-ECO        func   SS      setup    +12.82   +12.84  ``u_dab.skid_eq[15]$_SDFF_PP0_/D``
-ECO        func   SS      hold     +48.30   +48.30  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
-ECO        func   FF      setup   +226.07  +226.03  ``act_issue_q$_SDFF_PP0_/D``
-ECO        func   FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
-ECO        shift  SS      setup   +433.85  +433.85  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
-ECO        shift  SS      hold     +48.30   +48.30  ``u_mshr.age[14][2]$_DFFE_PP_/SI``
-ECO        shift  FF      setup   +692.72  +692.72  ``u_core_reset.stage2$_DFF_PN0_/RESETN``
-ECO        shift  FF      hold     +19.20   +19.20  ``u_reg_port.request_we$_DFFE_PP_/SI``
-=========  =====  ======  ======  =======  =======  ==========================================
+==========  =====  ======  =====  =======  =======  =================================================
+Revision    Mode   Corner  Check  Read     Flow     End point
+==========  =====  ======  =====  =======  =======  =================================================
+Base        func   SS      setup   +18.82   +18.82  ``u_dab.g_data[2].u_data.u_macro/wdata_in[47]``
+Base        func   SS      hold    +41.29   +41.29  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+Base        func   FF      setup  +254.96  +254.98  ``u_mesh_if.din_data[97]$_DFFE_PP_/D``
+Base        func   FF      hold    +15.47   +15.47  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+Base        shift  SS      setup  +438.84  +438.84  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+Base        shift  SS      hold    +41.29   +41.29  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+Base        shift  FF      setup  +725.65  +725.65  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+Base        shift  FF      hold    +15.47   +15.47  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+ECO         func   SS      setup   +13.86   +13.86  ``u_dab.u_header1.u_macro/raddr_in[1]``
+ECO         func   SS      hold    +41.27   +41.27  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+ECO         func   FF      setup  +237.94  +237.94  ``u_mesh_if.din_data[97]$_DFFE_PP_/D``
+ECO         func   FF      hold    +15.47   +15.47  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+ECO         shift  SS      setup  +401.84  +401.84  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+ECO         shift  SS      hold    +41.27   +41.27  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+ECO         shift  FF      setup  +688.65  +688.65  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+ECO         shift  FF      hold    +15.47   +15.47  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+Early-wake  func   SS      setup   +12.89   +12.89  ``u_core_if.core_rsp_data[8]$_DFFE_PP_/D``
+Early-wake  func   SS      hold    +41.24   +41.24  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+Early-wake  func   FF      setup  +237.87  +237.72  ``u_mesh_if.din_data[97]$_DFFE_PP_/D``
+Early-wake  func   FF      hold    +15.48   +15.48  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+Early-wake  shift  SS      setup  +401.82  +401.82  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+Early-wake  shift  SS      hold    +41.24   +41.24  ``u_dab.ticket[31][0]$_DFFE_PP_/SI``
+Early-wake  shift  FF      setup  +688.65  +688.65  ``u_reg_port.u_request_sync.stage1$_SDFF_PP0_/D``
+Early-wake  shift  FF      hold    +15.48   +15.48  ``u_mesh_if.mesh_dout_data[56]$_DFFE_PP_/SI``
+==========  =====  ======  =====  =======  =======  =================================================
 
 In every read of both tools:
 
@@ -394,30 +433,36 @@ In every read of both tools:
 * no constraint printed a warning or an error, so every object that a
   constraint names was found;
 * in the flow's engine, the worst setup and hold slack agree with the
-  flow's timing within 0.15 ps, and every other slack listed within
-  0.2 ps, but for one: the worst path to an output at FF in the ECO
-  revision is 2.5 ps better in the read. That path starts at the core
-  reset synchronizer, and the engine credits the clock path that it shares
-  with the reference pin. The pin that the design SDC picks at FF alone
-  lies within 0.01 ps of the hand-off pin in arrival, so the gap is that
-  credit, which differs between the two pins; this is read from the gap,
-  not from a report of the path.
+  flow's timing within 0.152 ps, and every other slack listed, from the
+  inputs and to the outputs, within 0.226 ps. Every worst path that
+  neither starts at an input nor ends at an output reads exactly as in the
+  flow's timing, and the gaps lie on port paths. The largest gap of a worst
+  slack is the early-wake revision's setup at FF in functional mode, from
+  ``mesh_din_valid``. The hand-off SDC names one reference pin for all
+  corners, where the flow's timing takes each corner's own pin, and the
+  engine credits the clock path that a port path shares with that pin, so
+  the credit changes with the pin. This is read from the gaps, not from a
+  report of the paths.
 
 OpenSTA counts a reference pin differently at an output. For a setup check
 it takes the pin's late arrival, the one that the launching register sees,
 with no credit for the clock path that the two share, where the flow's
-engine takes the early arrival with that credit; both tools' reports of the
-path to ``core_rsp_beat`` at SS show it. The hold checks differ the other
-way round by about as much. Paths to outputs therefore read 8 to 56 ps
-better in OpenSTA. Paths from inputs take the same arrival at the
-reference pin in both tools and differ by their delay calculation, up to
-2.8 ps on the worst such path. OpenSTA's worst setup and hold slack agree
-with the flow's within 0.3 ps, but for the base revision's functional mode
-at SS, where its worst path is another one (from the sleep controller to a
-DAB SRAM's address, 12.5 ps against the flow's 10.5 ps from
-``core_req_addr[8]``). An integrator whose timing tool counts reference
-pins as OpenSTA does should take the flow engine's figures for the port
-paths. ``runs/release_1_0_1.rst`` gives every figure of both tools.
+engine takes the early arrival with that credit. The hold checks differ the
+other way round by about as much. The worst paths to outputs therefore read
+16.5 to 53.9 ps better in OpenSTA. Both tools' reports of the path to
+``core_rsp_beat`` at SS showed this in release-1.0.1.
+``make handoff-timing`` writes no path report, and the paths of handoff-2
+were not reported. Paths from inputs take the same arrival at the reference
+pin in both tools and differ by their delay calculation, at most 0.54 ps on
+the worst such path. OpenSTA's worst setup and hold paths end where the
+flow's do in every read, and their slacks agree with the flow's within
+0.40 ps, but for the ECO revision's setup in functional mode at SS. That
+path runs from ``u_dab.key[17][2]`` to the read address of the DAB SRAM
+``u_dab.u_header1``, and OpenSTA reads it at +14.74 ps against the flow's
++13.86 ps. An integrator whose timing tool counts reference pins as OpenSTA
+does should take the flow engine's figures for the port paths.
+``make handoff-timing`` writes every figure of both tools to
+``build/handoff_read/summary.txt``.
 
 7 Scan
 ======
