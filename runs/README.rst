@@ -96,6 +96,16 @@ bank-eco-release-1.1    release, PASS         +48.0     0         +19.2      0  
 top-eco-release-1.1     release, PASS         +13.1     0         +19.0      0         0       -
 bank-wake-release-1.1   release, PASS         +48.0     0         +19.2      0         0       17,438
 top-wake-release-1.1    release, PASS         +12.6     0         +19.0      0         0       140,743
+top-grt-8               global route          -         -         -          missed    -       -
+top-route-8             GDS                   +18.8     0         +15.5      0         0       -
+bank-signoff-9          sign-off, PASS        +72.7     0         +8.4       0         0       17,397
+top-signoff-10          sign-off, PASS        +27.1     0         +14.9      0         0       140,710
+eco-2, top              three ECO rounds      +13.9     0         +15.5      0         0       -
+bank-eco-signoff-2      sign-off, PASS        +48.0     0         +19.2      0         0       17,404
+top-eco-signoff-2       sign-off, PASS        +16.8     0         +14.8      0         0       -
+wake-2, top             three rounds          +12.9     0         +15.5      0         0       -
+bank-wake-signoff-3     sign-off, PASS        +48.0     0         +19.2      0         0       17,438
+top-wake-signoff-2      sign-off, PASS        +16.1     0         +15.0      0         0       140,832
 ======================  ====================  ========  ========  =========  ========  ======  ==========
 
 The rows before bank-cts-1 are at 980 ps with ideal clocks, from the
@@ -168,6 +178,15 @@ The rows wake-spares-1 are the spare round of the early-wake revision,
 tried by hand on copies of eco-1's last round databases, with the flow's
 extraction after the round (``spares_trial_1.rst``).
 
+The rows from top-grt-8 on are the layouts and sign-off runs of the mended
+RTL of commit ``52a3498`` (``rtl_fix_1.rst``). top-grt-8 missed at global
+routing after the repair of the global route, and top-route-8 has the
+stretch below the SRAM columns derated by 10%. The rows eco-2 and wake-2 give
+the flow's extraction after the last round at 0.943 ns, and every sign-off
+run of these rows ran with the release bars, one at a time, in the working
+checkout. The banks' layouts are those of release-1.1. ``make handoff``
+and ``make handoff-timing`` on these layouts are the run handoff-2.
+
 The rows wake-1 are the early-wake revision's rounds at 0.943 ns, with the
 flow's extraction after the last round of each level, and the sign-off runs
 below them judge those layouts (``wake_revision_1.rst``). bank-wake-signoff-1
@@ -192,6 +211,9 @@ File                           Contents
 ``l2c_bank_signoff_5.txt``     Lines of the report of bank-signoff-5
 ``l2c_bank_signoff_6.txt``     Lines of the report of bank-signoff-6
 ``signoff.csv``                Figures that ``signoff run --record`` wrote
+``rtl_fix_1.rst``              The top of every revision on the mended RTL:
+                               top-grt-8, top-route-8, eco-2, wake-2 and
+                               their sign-off runs
 ``calvert_l2c_route_1.rst``    The top from placement to GDS: strip height,
                                SRAM clocks, layer rule, repair after routing
 ``calvert_l2c_signoff_1.rst``  top-signoff-1 and the partial run of
@@ -237,4 +259,7 @@ File                           Contents
                                written by ``report_lines.py``
 ``release_1_1_layout.sha256``  Sums of the layout files of release-1.1,
                                written by ``make layout-sums``
+``rtl_fix_1_layout.sha256``    Sums of the layout files of rtl-fix-1 at
+                               commit ``cebdf06``, written by the command of
+                               ``make layout-sums``
 =============================  ==============================================
